@@ -145,12 +145,14 @@ Capture
 
 The capture unit (``dpd_capture``) stores 256 pairs of a transmit sample and its observation in the capture memory. Transmit samples enter a 64-entry circular buffer on ``tx_valid`` while a pass is armed or capturing.
 
-The observation of a transmit sample returns a fixed loop delay L after it, counted in ``clk`` cycles and programmed in ``CAPTURE_CFG``. Counting samples alone cannot pair the streams, because the converters set the gaps of the two streams independently, so the capture is aligned once in time and then counts samples:
+The observation of a transmit sample returns about a fixed loop delay after it. Both converters run on one sample clock, so the observation of a sample arrives L or L + 1 edges after the sample, where L is programmed in ``CAPTURE_CFG`` and the extra edge comes from the gaps, which each stream's clock crossing sets on its own. Counting samples alone cannot find the first pair, and a fixed delay alone cannot either, because the observation of the sample before the marked one can arrive at edge t0 + L. The capture is therefore aligned once, on a sample that follows a gap, and then counts samples:
 
 1. The first trigger while armed is accepted. A trigger while idle or while capturing is ignored and counted in ``TRIGGER_IGNORED``.
-2. The first transmit sample taken at or after the edge that takes the trigger is marked. Let t0 be the edge that takes it.
-3. The first observation taken at or after edge t0 + L is paired with the marked sample, and is written to capture word 0.
+2. The marked sample is the first transmit sample, taken at or after the edge that takes the trigger, whose preceding edge had ``tx_valid`` low. If no sample taken in the 16 edges from the trigger's edge on (T to T + 15) qualifies, the first sample taken at or after edge T + 15 is marked instead, because the streams then have no gaps and the delay is exactly L. Let t0 be the edge that takes the marked sample.
+3. The first observation taken at or after edge t0 + L is paired with the marked sample, and is written to capture word 0. The observation of the sample before it arrives at edge t0 + L - 1 or earlier, so it cannot be taken instead.
 4. Each later observation is paired with the next transmit sample in the buffer and written to the next word, until word 255 is written.
+
+In service about one edge in 13 has ``tx_valid`` low, so the marked sample comes within 13 edges of the trigger.
 
 The capture ends with error code 1 (slip) when an observation arrives with no unpaired transmit sample in the buffer, or when a 65th unpaired transmit sample arrives. The time-out counts from the arm command.
 
