@@ -173,7 +173,7 @@ All sample ports are sampled on the rising edge of ``clk``. The AHB-Lite ports a
 Resets
 ------
 
-``rst_n`` is taken through a two-stage synchroniser and one distribution stage into a synchronous reset of the compute domain. Let R be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. Samples, ``obs_valid`` and ``cap_trigger`` at edges R, R+1 and R+2 are ignored, and the first sample taken is the one at edge R+3. ``pd_valid`` is low from the third edge at which ``rst_n`` is sampled low until the first output of a sample taken after release. ``rst_n`` must stay low for at least 8 cycles of ``clk``.
+``rst_n`` is taken through a two-stage synchroniser and one distribution stage into a synchronous reset of the compute domain. Let R be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. Samples, ``obs_valid`` and ``cap_trigger`` at edges R, R+1 and R+2 are ignored, and the first sample taken is the one at edge R+3. ``pd_valid`` is low from the fourth edge at which ``rst_n`` is sampled low until the first output of a sample taken after release. ``rst_n`` must stay low for at least 8 cycles of ``clk``.
 
 A compute reset returns every register of the compute domain to its reset value: bypass on, gain bank 0 active with no valid build, coefficients at the identity, P-valid, beam-valid and g-valid clear, the sequencer idle, and every status and interrupt bit clear. Memory contents are kept but not trusted. While the compute domain is in reset, the AHB slave answers every transfer with ERROR.
 
@@ -193,7 +193,7 @@ A transfer ends with the two-cycle ERROR response (``ahb_hreadyout`` low with ``
 - a command that is refused, as given under ``CMD``, or a write that clears bypass while no bank holds a complete build,
 - the compute domain is in reset.
 
-A transfer that ends with ERROR has no effect.
+A transfer that ends with ERROR has no effect, and a read that ends with ERROR returns 0.
 
 Register map
 ------------
@@ -232,7 +232,7 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
      - ``IRQ_STATUS``
      - W1C
      - 0x00000000
-     - [0] pass done, [1] pass ended with an error, [2] command done
+     - [0] pass done, [1] pass or command ended with an error, [2] command done
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
@@ -284,7 +284,7 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
      - identity
      - a(c) for c = 0 to 8, real then imaginary part, Q4.20 sign-extended to 32 bits
 
-The coefficient index is c = 3 j + m, where j = 0, 1, 2 stands for the orders 1, 3 and 5 and m is the memory tap.
+The coefficient index is c = 3 j + m, where j = 0, 1, 2 stands for the orders 1, 3 and 5 and m is the memory tap. A bit of ``IRQ_STATUS`` that is set in the cycle in which a write of 1 clears it stays set.
 
 Memory windows
 --------------
@@ -364,17 +364,21 @@ A write to ``CMD`` with exactly one bit set gives one command. A write with no b
    * - 1
      - abort
      - always
-     - returns the sequencer and the adaptation units to idle, with error code 7 if a pass or command was running
+     - returns the sequencer and the adaptation units to idle, with error code 7 and ``IRQ_STATUS[1]`` if a pass or command was running
    * - 2
      - initialise P
      - the sequencer is idle and e is at most 6
-     - writes P = 2^e I, in 45 writes, then sets P-valid and ``IRQ_STATUS[2]``
+     - clears P-valid, writes P = 2^e I, in 45 writes, then sets P-valid and ``IRQ_STATUS[2]``
    * - 3
      - compute beam factors
      - the sequencer is idle
-     - computes b1, b3 and b5 from the active page of the path table, sets beam-valid, clears g-valid, and sets ``IRQ_STATUS[2]``
+     - clears beam-valid and g-valid, computes b1, b3 and b5 from the active page of the path table, then sets beam-valid and ``IRQ_STATUS[2]``
 
-g-valid is set by a write to ``ERROR_GAIN`` while beam-valid is set. Software reads b1 from ``BEAM`` after the beam-factor command and then writes g = 1 / (G b1), where G is the linear gain of the array. An abort keeps the bypass bit, the active bank, the build-valid flag and the coefficients a. An abort while the RLS engine is updating P clears P-valid.
+Software initialises P before every pass. P carried over from a pass grows in the directions that the captures excite weakly, by about 1.5 times a pass at s = 6, and a later pass then ends with code 4.
+
+g-valid is set by a write to ``ERROR_GAIN`` while beam-valid is set. Software reads b1 from ``BEAM`` after the beam-factor command and then writes g = 1 / (G b1), where G is the linear gain of the array. An abort keeps the bypass bit, the active bank, the build-valid flag and the coefficients a. An abort in state 4, while the RLS engine is updating P, clears P-valid. An abort that meets the end of a pass or command either stops it, with code 7, or finds the sequencer already idle and has no effect.
+
+A pass runs on the values of ``CAPTURE_CFG``, ``SNAPSHOT_CFG``, ``RLS_CFG`` and ``ERROR_GAIN`` that stood at its arm command, a P initialisation on the e of its command, and a beam-factor command on the page of its command. A write to these registers while a pass or command runs is accepted and takes effect at the next one.
 
 Sequencer states
 ----------------
@@ -405,7 +409,7 @@ Sequencer states
    * - 9
      - initialising P
 
-Busy (``STATUS[4]``) is set in every state but idle.
+Busy (``STATUS[4]``) is set in every state but idle. States 5 and 7 are never seen in ``STATUS``, because the coefficient update ends within the RLS run and the bank swap takes place in the cycle in which the table build ends, so a pass goes from state 4 to state 6 and from state 6 to idle.
 
 Error codes
 -----------

@@ -154,7 +154,7 @@ The observation of a transmit sample returns about a fixed loop delay after it. 
 
 In service about one edge in 13 has ``tx_valid`` low, so the marked sample comes within 13 edges of the trigger.
 
-The capture ends with error code 1 (slip) when an observation arrives with no unpaired transmit sample in the buffer, or when a 65th unpaired transmit sample arrives. The time-out counts from the arm command.
+The capture ends with error code 1 (slip) when an observation arrives with no unpaired transmit sample in the buffer, or when more than 64 transmit samples are unpaired after an edge. A sample taken at an edge enters the buffer before the observation taken at the same edge is paired. The time-out counts from the arm command.
 
 .. include:: units/capture.rst
 
