@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 WORDS = 256
 BUFFER = 64
+WINDOW = 16
 
 SLIP = 1
 
@@ -26,9 +27,10 @@ def capture_word(tx_i, tx_q, obs_i, obs_q):
 class Capture:
     """Capture unit stepped one port edge at a time.
 
-    A trigger is a rising edge of cap_trigger, which is taken as low before
-    the first edge. An arm or abort given at an edge applies to the trigger,
-    transmit sample and observation taken at that edge and later.
+    cap_trigger and tx_valid are taken as low before the first edge, and a
+    trigger is a rising edge of cap_trigger. An arm or abort given at an
+    edge applies to the trigger, transmit sample and observation taken at
+    that edge and later.
     """
 
     def __init__(self, loop_delay=0):
@@ -36,6 +38,8 @@ class Capture:
         self.state = "idle"
         self.ignored = 0
         self.previous = 0
+        self.previous_valid = False
+        self.trigger_edge = None
         self.pending = []
         self.remaining = 0
         self.result = None
@@ -64,13 +68,17 @@ class Capture:
         self.previous = bool(trigger)
         tx_valid, tx_i, tx_q = tx
         obs_valid, obs_i, obs_q = obs
+        after_gap = bool(tx_valid) and not self.previous_valid
+        self.previous_valid = bool(tx_valid)
 
         if rise and self.state == "armed":
             self.state = "triggered"
+            self.trigger_edge = edge
         elif rise:
             self.ignored = min(self.ignored + 1, 0xFFFF)
 
-        if self.state == "triggered" and tx_valid:
+        late = self.state == "triggered" and edge - self.trigger_edge >= WINDOW - 1
+        if self.state == "triggered" and tx_valid and (after_gap or late):
             self.state = "running"
             self.remaining = self.loop_delay
         elif self.state == "running":

@@ -162,6 +162,7 @@ class Dpd:
         self.history = [(0, 0)] * TAPS
         self.pipeline = deque([(False, 0, 0)] * LATENCY)
         self.trigger_level = 0
+        self.tx_valid_level = False
         self.active_tables = self.tables()
         self.last_responses = []
 
@@ -386,6 +387,7 @@ class Dpd:
 
     def forward_edge(self, valid, sample_i, sample_q):
         """One edge of the forward path: the (valid, i, q) that leaves the east edge."""
+        self.tx_valid_level = bool(valid)
         if valid:
             sample = (int(sample_i), int(sample_q))
             self.history = [sample] + self.history[:TAPS - 1]
@@ -469,6 +471,7 @@ class Dpd:
             bypass.append(level)
 
         saved = self.bypass
+        valid_before = self.tx_valid_level
         pd = ([], [], [])
         self.active_tables = self.tables()
         for edge in range(edges):
@@ -483,6 +486,7 @@ class Dpd:
         # capture and bus writes, edge by edge
         unit = capture_unit.Capture(latched["capture_cfg"] & 0x3F)
         unit.previous = self.trigger_level
+        unit.previous_valid = valid_before
         unit.arm()
         timeout = latched["capture_cfg"] >> 16
         deadline = 1024 * timeout if timeout else None

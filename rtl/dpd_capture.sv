@@ -64,6 +64,7 @@ module dpd_capture (
 
   // alignment stage, one register after the forward path's for the transmit sample
   logic        tx_valid;
+  logic        tx_after_gap;
   logic [15:0] tx_i;
   logic [15:0] tx_q;
   logic        rx_valid;
@@ -77,6 +78,7 @@ module dpd_capture (
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_valid      <= 1'b0;
+      tx_after_gap  <= 1'b0;
       rx_valid      <= 1'b0;
       trigger_level <= 1'b0;
       rise          <= 1'b0;
@@ -84,6 +86,7 @@ module dpd_capture (
       abort_pending <= 1'b0;
     end else begin
       tx_valid      <= sample_valid;
+      tx_after_gap  <= sample_valid & ~tx_valid;
       rx_valid      <= obs_port_valid;
       trigger_level <= trigger_port;
       rise          <= trigger_port & ~trigger_level;
@@ -115,6 +118,9 @@ module dpd_capture (
   logic [31:0] buffer_data;
   logic        accept;
   logic        ignore;
+  logic [3:0]  window;
+  logic        window_end;
+  logic        late;
   logic        mark;
   logic        counting;
   logic        pair;
@@ -131,7 +137,9 @@ module dpd_capture (
   assign buffer_write = tx_valid & (state != STATE_IDLE);
   assign accept       = rise & armed;
   assign ignore       = rise & ~armed;
-  assign mark         = tx_valid & (accept | (state == STATE_TRIGGERED));
+  assign window_end   = (window == 4'd15);
+  assign late         = tx_valid & window_end;
+  assign mark         = (accept & tx_after_gap) | ((state == STATE_TRIGGERED) & (tx_after_gap | late));
   assign counting     = mark | running;
 
   // the transmit sample of this edge enters first, then the observation is paired
@@ -174,6 +182,15 @@ module dpd_capture (
         default: begin
         end
       endcase
+    end
+  end
+
+  // edges since the trigger, held at 15
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      window <= 4'd1;
+    end else if (~window_end) begin
+      window <= window + 4'd1;
     end
   end
 

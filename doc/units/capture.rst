@@ -12,14 +12,21 @@ A trigger is a rising edge of ``cap_trigger``: a port edge at which the input is
 
 The first trigger while armed is accepted. Every other trigger, whether the unit is idle or capturing, increments ``TRIGGER_IGNORED``. A trigger at the port edge of the last observation counts as one taken while capturing. The count saturates at 0xFFFF and is cleared only by the compute reset.
 
+Marking
+~~~~~~~
+
+Each transmit sample carries a gap flag through the alignment stage. The flag is set when the sample is valid and ``tx_valid`` was low at the previous port edge. It is formed at every port edge in every state, so a gap just before the arm or the trigger counts, and ``tx_valid`` before the first port edge after a compute reset counts as low.
+
+A 4-bit counter is loaded with 1 when the trigger is accepted and advances at each later port edge until it holds at 15, so it reads k at port edge T + k. At edge T the sample is marked only if its gap flag is set. At later edges, until a sample is marked, a sample is marked if its gap flag is set or the counter has reached 15.
+
 Pairing
 ~~~~~~~
 
-While the capture is armed or capturing, every valid transmit sample is written into a 64-entry circular buffer. Once the marked sample has been written, the unit counts the unpaired samples in the buffer. At each port edge the transmit sample, if one is valid, enters the buffer first, and then the observation, if one is valid and pairing has begun, takes the oldest unpaired sample. With L = 0 an observation can therefore pair with the transmit sample taken at the same edge.
+While the capture is armed or capturing, every valid transmit sample is written into a 64-entry circular buffer. Once the marked sample has been written, the unit counts the unpaired samples in the buffer. At each port edge the transmit sample, if one is valid, enters the buffer first, and then the observation, if one is valid and pairing has begun, takes the oldest unpaired sample. With L = 0 an observation can therefore pair with the transmit sample taken at the same edge. Observations taken after the trigger but before edge t0 + L are discarded.
 
-The capture slips when an observation finds no unpaired sample, or when more than 64 samples remain unpaired after an edge. Observations taken after the trigger but before edge t0 + L are discarded.
+The capture slips when an observation finds no unpaired transmit sample, or when more than 64 transmit samples are unpaired after an edge. Because the new sample is counted before the observation of the same edge pairs, a 65th sample that arrives together with a pairing observation does not slip.
 
-With at most one transmit sample an edge, at most L + 1 samples wait when the first observation is due, so the 64 entries hold the largest loop delay of 63 cycles. In service about one cycle in 13 has no transmit sample, so about 59 samples wait at L = 63, which leaves five entries for the observation stream to fall behind.
+Without gaps the delay is exactly L, so L + 1 samples have entered when the first observation is paired, and L remain unpaired after that edge. The 64 entries therefore hold the largest loop delay of 63 cycles. In service about one edge in 13 has no transmit sample, so at L = 63 about 59 samples are unpaired after the first observation even when it arrives at t0 + L + 1, which leaves five entries for the observation stream to fall behind.
 
 Each pair is written to the capture memory as one word (layout in the interface manual), words 0 to 255 in order. A word is written into the memory at edge p + 3, where p is the port edge that took its observation.
 

@@ -75,7 +75,10 @@ def idle(edges=block.LATENCY):
 
 def marked_sample(edges=PASS_EDGES, trigger_edge=TRIGGER_EDGE, phase=0.0):
     """Index in the stream of the sample that a trigger at trigger_edge marks."""
-    return int(np.count_nonzero(pa.valid_pattern(edges, phase)[:trigger_edge]))
+    valid = pa.valid_pattern(edges, phase)
+    edge = next(e for e in range(trigger_edge, edges)
+                if valid[e] and (e == 0 or not valid[e - 1] or e >= trigger_edge + 15))
+    return int(np.count_nonzero(valid[:edge]))
 
 
 def adapt(model, subarray, samples, init_p=True, pattern=None, **options):

@@ -11,10 +11,11 @@ ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, ROOT)
 
 from model import capture as capture_model  # noqa: E402
+from model import pa  # noqa: E402
 from model import regressor as regressor_model  # noqa: E402
 from model.fixed import to_signed  # noqa: E402
 
-BUILD = os.path.join(ROOT, "build", "capreg")
+BUILD = os.environ.get("BUILD_DIR", os.path.join(ROOT, "build", "capreg"))
 SIMULATOR = os.environ.get("SIMULATOR", "verilator")
 
 COMMON = ["rtl/dpd_clock_gate.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv",
@@ -92,6 +93,7 @@ class CaptureCase:
         self.trigger = [0] * edges
         self.commands = {}
         self.check_pairs = False
+        self.marked = None
 
     def lines(self):
         out = []
@@ -115,8 +117,16 @@ class CaptureCase:
         return unit
 
 
-def paired_streams(case, rng, tx_gap, obs_gap, trigger_edge):
-    """Transmit and observation streams whose pairs the rule recovers exactly."""
+def marked_edge(valid, trigger_edge):
+    """Edge of the transmit sample that a trigger at trigger_edge marks."""
+    for edge in range(trigger_edge, len(valid)):
+        after_gap = edge == 0 or not valid[edge - 1]
+        if valid[edge] and (after_gap or edge >= trigger_edge + 15):
+            return edge
+    raise ValueError("no transmit sample after the trigger")
+
+
+def transmit_stream(case, rng, tx_gap, trigger_edge):
     samples = []
     for edge in range(case.edges):
         if tx_gap(edge):
@@ -125,7 +135,17 @@ def paired_streams(case, rng, tx_gap, obs_gap, trigger_edge):
             value = sample(rng)
             case.tx[edge] = (1,) + value
             samples.append((edge, value))
-    marked = next(k for k, (edge, _) in enumerate(samples) if edge >= trigger_edge)
+    edge = marked_edge([valid for valid, _, _ in case.tx], trigger_edge)
+    marked = next(k for k, (sample_edge, _) in enumerate(samples) if sample_edge == edge)
+    case.trigger[trigger_edge] = 1
+    case.check_pairs = True
+    case.marked = samples[marked][1]
+    return samples, marked
+
+
+def paired_streams(case, rng, tx_gap, obs_gap, trigger_edge):
+    """Observations placed in the free edges of obs_gap, in the order that the rule pairs them."""
+    samples, marked = transmit_stream(case, rng, tx_gap, trigger_edge)
     start = samples[marked][0] + case.loop_delay
     slots = [edge for edge in range(case.edges) if not obs_gap(edge)]
     first = next(k for k, edge in enumerate(slots) if edge >= start)
@@ -133,8 +153,26 @@ def paired_streams(case, rng, tx_gap, obs_gap, trigger_edge):
         index = marked + k - first
         value = samples[index][1] if 0 <= index < len(samples) else sample(rng)
         case.obs[edge] = (1,) + observed(value)
-    case.trigger[trigger_edge] = 1
-    case.check_pairs = True
+
+
+def delayed_streams(case, rng, tx_gap, obs_valid, trigger_edge):
+    """Every sample observed L edges later, or at the next edge that the observing converter has free.
+
+    Returns the set of delays, which is L and L + 1 when the two converters have their own gaps.
+    """
+    samples, _ = transmit_stream(case, rng, tx_gap, trigger_edge)
+    delays = set()
+    last = -1
+    for edge, value in samples:
+        arrival = max(edge + case.loop_delay, last + 1)
+        while arrival < case.edges and not obs_valid[arrival]:
+            arrival += 1
+        if arrival >= case.edges:
+            break
+        case.obs[arrival] = (1,) + observed(value)
+        delays.add(arrival - edge)
+        last = arrival
+    return delays
 
 
 def capture_cases(rng):
@@ -156,6 +194,53 @@ def capture_cases(rng):
     case = CaptureCase("delay63", 900, 63)
     case.commands[5] = "arm"
     paired_streams(case, rng, lambda e: e % 13 == 9, lambda e: e in irregular, 30)
+    cases.append(case)
+
+    # trigger edges around the transmit gap at edge 44, observed through a converter with its own gaps
+    converter = pa.valid_pattern(800, phase=0.6)
+    placements = [("in_gap", 44), ("after_gap", 45), ("before_gap", 43), ("before_gap6", 38),
+                  ("before_gap12", 32)]
+    for name, trigger_edge in placements:
+        case = CaptureCase(name, 800, 20)
+        case.commands[10] = "arm"
+        delays = delayed_streams(case, rng, lambda e: e % 13 == 5, converter, trigger_edge)
+        assert delays == {20, 21}, delays
+        cases.append(case)
+
+    # every trigger phase against the transmit gaps, and loop delays from 0 to 63
+    loop_delays = [0, 1, 5, 12, 20, 31, 40, 47, 55, 61, 62, 63, 63]
+    for offset, loop_delay in enumerate(loop_delays):
+        case = CaptureCase("phase%d" % offset, 900, loop_delay)
+        converter = pa.valid_pattern(900, phase=0.3 + 0.05 * offset)
+        case.commands[12] = "arm"
+        delays = delayed_streams(case, rng, lambda e: e % 13 == 5, converter, 40 + offset)
+        assert delays == {loop_delay, loop_delay + 1}, delays
+        cases.append(case)
+
+    # no gaps, so the sample at T + 15 is marked and the delay is exactly L
+    always = [True] * 800
+    case = CaptureCase("no_gaps", 800, 17)
+    case.commands[10] = "arm"
+    assert delayed_streams(case, rng, lambda e: False, always, 30) == {17}
+    cases.append(case)
+
+    # a gap at T + 15 moves the mark to T + 16, and one at T + 16 leaves it at T + 15
+    for name, gap in (("gap_t15", 45), ("gap_t16", 46)):
+        case = CaptureCase(name, 800, 9)
+        case.commands[10] = "arm"
+        assert delayed_streams(case, rng, lambda e, gap=gap: e == gap, always, 30) == {9}
+        cases.append(case)
+
+    # at L = 63 one observation gap leaves 64 samples unpaired with no slip, and a second one slips
+    case = CaptureCase("full_hold", 800, 63)
+    case.commands[10] = "arm"
+    assert delayed_streams(case, rng, lambda e: False, [e != 150 for e in range(800)], 30) == {63, 64}
+    cases.append(case)
+
+    case = CaptureCase("full_slip", 800, 63)
+    case.commands[10] = "arm"
+    delayed_streams(case, rng, lambda e: False, [e not in (150, 250) for e in range(800)], 30)
+    case.check_pairs = False
     cases.append(case)
 
     # random streams and triggers, compared with the model only
@@ -286,6 +371,8 @@ def run_capture(binary, case):
     if case.check_pairs:
         words = unit.results[-1].words
         check(len(words) == 256, "%s: capture did not finish" % case.name)
+        check(words[:1] and (words[0] >> 48, (words[0] >> 32) & 0xFFFF) == case.marked,
+              "%s: word 0 holds another transmit sample than the marked one" % case.name)
         wrong = [n for n, word in enumerate(words)
                  if observed((word >> 48, (word >> 32) & 0xFFFF)) != ((word >> 16) & 0xFFFF, word & 0xFFFF)]
         check(not wrong, "%s: %d words pair the wrong samples" % (case.name, len(wrong)))
