@@ -424,7 +424,7 @@ A pass that ends with an error leaves a, the tables and the active bank unchange
    * - 0
      - none
    * - 1
-     - capture slip: an observation came with no transmit sample left to pair, or more than 64 transmit samples were waiting
+     - capture slip: an observation came with no transmit sample left to pair, or more than 64 transmit samples were unpaired after an edge
    * - 2
      - capture time-out
    * - 3
