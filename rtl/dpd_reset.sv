@@ -1,5 +1,6 @@
 module dpd_reset (
   input  logic clk,
+  input  logic hclk,
   input  logic rst_n,
   input  logic hresetn,
   output logic rst,
@@ -7,6 +8,7 @@ module dpd_reset (
 );
 
   logic rst_n_sync;
+  logic hresetn_held;
   logic hresetn_sync;
 
   // compute reset
@@ -22,9 +24,14 @@ module dpd_reset (
   end
 
   // fabric reset for the clk half of the bridge
+  // hresetn is an hclk input, so a register of its own domain launches the crossing
+  always_ff @(posedge hclk) begin
+    hresetn_held <= hresetn;
+  end
+
   dpd_sync u_bridge_sync (
     .clk      (clk),
-    .async_in (hresetn),
+    .async_in (hresetn_held),
     .sync_out (hresetn_sync)
   );
 

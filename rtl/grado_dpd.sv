@@ -141,6 +141,7 @@ module grado_dpd (
 
   dpd_reset u_reset (
     .clk        (clk),
+    .hclk       (hclk),
     .rst_n      (rst_n),
     .hresetn    (hresetn),
     .rst        (rst),

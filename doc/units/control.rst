@@ -13,7 +13,7 @@ Resets
      - ``rst_n`` through ``dpd_sync`` and one distribution register in ``clk``
      - every unit, the registers and the sequencer
    * - ``bridge_rst``
-     - ``hresetn`` through ``dpd_sync`` in ``clk``
+     - ``hresetn`` through one ``hclk`` register and ``dpd_sync`` in ``clk``
      - the ``clk`` half of the bridge only
    * - ``hresetn``
      - the port, used directly as a synchronous reset
@@ -21,7 +21,7 @@ Resets
 
 Let A be the first rising edge of ``clk`` that samples ``rst_n`` low. The first synchroniser stage takes the low level at A, the second at A + 1, and the distribution register raises ``rst`` at A + 2, so registers are reset from edge A + 3. On release the same three edges apply, and ``rst`` falls after edge R + 2. This gives the dead time of the interface manual, and ``rst`` stays high for exactly as many edges as ``rst_n`` was sampled low. The minimum of 8 cycles is set by the forward path. Its datapath registers have no reset, and 8 edges of ``rst`` with the input register held invalid flush all 8 stages, so no sample taken before the reset reaches ``pd_i`` and ``pd_q``. One edge of ``rst`` is enough for every register that has a reset.
 
-The ``clk`` half of the bridge must be reset as well as the ``hclk`` half. Otherwise a transfer that it took before the reset could complete afterwards, and its acknowledge would answer the first request after the release. When ``hresetn`` falls, ``req`` falls at the next ``hclk`` edge. ``bridge_rst`` rises within three ``clk`` periods of the fall (2.8 ns) and clears ``ack`` at the following ``clk`` edge (3.8 ns). The ``hclk`` synchroniser passes the cleared ``ack`` within three more ``hclk`` edges, counting one that may go metastable, so at most 11.3 ns after ``hresetn`` fell. A request raised in the first cycle after release is compared with the synchronised acknowledge from the second edge after release, and that value must already be clean. A fabric reset of 4 ``hclk`` cycles (10 ns) is therefore the shortest safe one. The minimum of 6 cycles (15 ns) adds two cycles of margin, and it also holds ``req`` low long enough for the ``clk`` half to see it fall before ``bridge_rst`` is released.
+The ``clk`` half of the bridge must be reset as well as the ``hclk`` half. Otherwise a transfer that it took before the reset could complete afterwards, and its acknowledge would answer the first request after the release. When ``hresetn`` is sampled low at an ``hclk`` edge, ``req`` falls and the ``hclk`` register that launches the crossing takes the low level at that same edge. The crossing starts from a register of its own domain because ``hresetn`` is an input timed on ``hclk``. ``bridge_rst`` rises within three ``clk`` periods after that edge (2.8 ns) and clears ``ack`` at the following ``clk`` edge (3.8 ns). The ``hclk`` synchroniser passes the cleared ``ack`` within three more ``hclk`` edges, counting one that may go metastable, so at most 11.3 ns after the edge that sampled ``hresetn`` low, or 13.8 ns after ``hresetn`` fell. A request raised in the first cycle after release is compared with the synchronised acknowledge from the second edge after release, and that value must already be clean. A fabric reset of 6 ``hclk`` cycles (15 ns) is therefore the shortest safe one, and it also holds ``req`` low long enough for the ``clk`` half to see it fall before ``bridge_rst`` is released.
 
 Bridge
 ~~~~~~

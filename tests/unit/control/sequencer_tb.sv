@@ -145,6 +145,7 @@ module sequencer_tb;
 
   dpd_reset u_reset (
     .clk        (clk),
+    .hclk       (hclk),
     .rst_n      (rst_n),
     .hresetn    (hresetn),
     .rst        (rst),
