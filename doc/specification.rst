@@ -191,23 +191,23 @@ One complex multiply-accumulate lane and a reciprocal unit do all the arithmetic
      - matrix port
      - cycles
    * - A
-     - u = P conj(phi)
-     - 45 reads
-     - 85
+     - u = P conj(phi), each off-diagonal entry read once for each row of u that uses it
+     - 81 reads
+     - 81
    * - B
      - xi and s
      - none
-     - 22
+     - 21
    * - C
-     - r = 1/s
+     - r = 1/s, overlapping the end of B
      - none
-     - 16
+     - 15
    * - D
-     - k, d and P, next snapshot prefetched
+     - k, d and P
      - 45 reads, 45 writes
-     - 94
+     - 122
 
-An update takes at most 256 cycles. The pass ends with an error, and a unchanged, when phi^T u is negative (code 3), when s, u, k or a P entry overflows its format (code 4, nothing is clipped), or when a diagonal entry of P written in phase D is not positive (code 5).
+An update takes 235 cycles, within the bound of 256. The cycle-by-cycle schedule is given below. The pass ends with an error, and a unchanged, when phi^T u is negative (code 3), when s, u, k or a P entry overflows its format (code 4, nothing is clipped), or when a diagonal entry of P written in phase D is not positive (code 5).
 
 .. include:: units/rls.rst
 
