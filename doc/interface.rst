@@ -430,7 +430,7 @@ A pass that ends with an error leaves a, the tables and the active bank unchange
    * - 3
      - negative quadratic form phi^T u
    * - 4
-     - overflow of s, u, k or a P entry in the RLS engine
+     - overflow of s, u, k, xi, d or a P entry in the RLS engine
    * - 5
      - a diagonal entry of P written in the update is not positive
    * - 6
@@ -440,4 +440,4 @@ A pass that ends with an error leaves a, the tables and the active bank unchange
    * - 8
      - bypass changed during the capture
 
-An RLS error (codes 3 to 5) also clears P-valid.
+An RLS error (codes 3 to 5) also clears P-valid. The matrix memory then holds the entries written before the error and the old values of the rest.
