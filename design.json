@@ -73,7 +73,18 @@
     ],
     "seconds": null,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ahb",
+      "+test=reset_compute",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=capture",
+      "+test=triggers",
+      "+test=swap",
+      "+test=rls_errors",
+      "+test=abort",
+      "+test=bypass",
+      "+test=forward"
     ]
   },
   "spec": "doc/specification.rst",
