@@ -1066,7 +1066,7 @@ module grado_dpd_tb;
   endtask
 
   task automatic wait_fabric_release();
-    while (fabric_left != 0 || hresetn !== 1'b1) begin
+    while (fabric_at != 0 || fabric_left != 0 || hresetn !== 1'b1) begin
       @(negedge hclk);
     end
   endtask

@@ -21,7 +21,31 @@ Resets
 
 Let A be the first rising edge of ``clk`` that samples ``rst_n`` low. The first synchroniser stage takes the low level at A, the second at A + 1, and the distribution register raises ``rst`` at A + 2, so registers are reset from edge A + 3. On release the same three edges apply, and ``rst`` falls after edge R + 2. This gives the dead time of the interface manual, and ``rst`` stays high for exactly as many edges as ``rst_n`` was sampled low. The minimum of 8 cycles is set by the forward path. Its datapath registers have no reset, and 8 edges of ``rst`` with the input register held invalid flush all 8 stages, so no sample taken before the reset reaches ``pd_i`` and ``pd_q``. One edge of ``rst`` is enough for every register that has a reset.
 
-The ``clk`` half of the bridge must be reset as well as the ``hclk`` half. Otherwise a transfer that it took before the reset could complete afterwards, and its acknowledge would answer the first request after the release. When ``hresetn`` is sampled low at an ``hclk`` edge, ``req`` falls and the ``hclk`` register that launches the crossing takes the low level at that same edge. The crossing starts from a register of its own domain because ``hresetn`` is an input timed on ``hclk``. ``bridge_rst`` rises within three ``clk`` periods after that edge (2.8 ns) and clears ``ack`` at the following ``clk`` edge (3.8 ns). The ``hclk`` synchroniser passes the cleared ``ack`` within three more ``hclk`` edges, counting one that may go metastable, so at most 11.3 ns after the edge that sampled ``hresetn`` low, or 13.8 ns after ``hresetn`` fell. A request raised in the first cycle after release is compared with the synchronised acknowledge from the second edge after release, and that value must already be clean. A fabric reset of 6 ``hclk`` cycles (15 ns) is therefore the shortest safe one, and it also holds ``req`` low long enough for the ``clk`` half to see it fall before ``bridge_rst`` is released.
+The ``clk`` half of the bridge must be reset as well as the ``hclk`` half. Otherwise a transfer that it took before the reset could complete afterwards, and its acknowledge would answer the first request after the release. Because ``hresetn`` is an input timed on ``hclk``, the crossing is launched from ``hresetn_held``, an ``hclk`` register, and not from the port.
+
+Let H0 be the first ``hclk`` edge that samples ``hresetn`` low, and H1, H2 and so on the edges after it. The latest times below allow one metastable stage in each synchroniser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - latest
+   * - ``req`` falls and ``hresetn_held`` takes the low level
+     - H0
+   * - ``bridge_rst`` rises
+     - H0 + 2.8 ns (three ``clk`` periods)
+   * - ``ack`` is cleared
+     - H0 + 3.8 ns (four ``clk`` periods)
+   * - the ``hclk`` synchroniser first takes the low ``ack``
+     - H2
+   * - ``ack_sync`` is low
+     - H4
+
+A reset of N cycles is sampled low at H0 to H(N-1). The slave can take an address phase at HN, and at H(N+1) it raises ``req`` only if the ``ack_sync`` taken at HN is low. This holds for N of 4 or more, and the minimum of 6 cycles in the interface manual leaves two cycles of margin.
+
+On release, ``hresetn_held`` rises at HN and ``bridge_rst`` falls by HN + 2.8 ns. The first request after release rises at H(N+1), and the ``clk`` half acts on it at the third ``clk`` edge after that, no earlier than HN + 4.4 ns. The ``clk`` half is therefore always out of reset when the request reaches it. ``req`` has been low since H0, and no request from before the reset is left in its synchroniser when ``bridge_rst`` falls.
+
+A transfer that is in its data phase at H0 gets no response. A write cut this way may still be carried out by the ``clk`` half before ``bridge_rst`` rises, which is why it may or may not land. A read cut this way has no effect.
 
 Bridge
 ~~~~~~

@@ -12,6 +12,7 @@ module control_tb;
   localparam logic [13:0] SNAPSHOT_CFG = 14'h01C;
   localparam logic [13:0] RLS_CFG = 14'h020;
   localparam logic [13:0] ERROR_GAIN = 14'h024;
+  localparam logic [13:0] CAPTURE_WINDOW = 14'h800;
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
@@ -47,6 +48,9 @@ module control_tb;
   int          checks = 0;
   int          longest_wait = 0;
   int          shortest_wait = 1000;
+  int          reads_cut = 0;
+  int          early_requests = 0;
+  logic        req_seen = 1'b0;
 
   always #0.4705 clk = ~clk;
 
@@ -89,6 +93,14 @@ module control_tb;
   );
 
   `include "ahb_master.svh"
+
+  // a request must not reach the clk half while bridge_rst is high
+  always @(posedge clk) begin
+    if (dut.u_control.req_sync === 1'b1 && req_seen === 1'b0 && dut.bridge_rst === 1'b1) begin
+      early_requests++;
+    end
+    req_seen <= dut.u_control.req_sync;
+  end
 
   task automatic wait_irq(input bit level);
     int timeout;
@@ -435,6 +447,58 @@ module control_tb;
       write_okay(CAPTURE_CFG, 32'h0005_0021);
     end
 
+    // fabric reset around the high half of a window write, with the next read taken just before it
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [13:0] address;
+      logic [63:0] old_word;
+      logic [63:0] new_word;
+      logic [63:0] word;
+      bit          read_started;
+
+      address = CAPTURE_WINDOW + 14'(8 * offset);
+      old_word = {32'h0A00_0000 | offset, 32'h0B00_0000 | offset};
+      new_word = {32'h0C00_0000 | offset, 32'h0D00_0000 | offset};
+      write_okay(address, old_word[31:0]);
+      write_okay(address + 14'd4, old_word[63:32]);
+      write_okay(address, new_word[31:0]);
+
+      @(negedge hclk);
+      ahb_hsel = 1'b1;
+      ahb_haddr = address + 14'd4;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1'b1;
+      @(negedge hclk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = new_word[63:32];
+
+      read_started = 1'b0;
+      for (int cycle = 0; cycle < offset; cycle++) begin
+        if (ahb_hreadyout && !read_started) begin
+          ahb_hsel = 1'b1;
+          ahb_haddr = address;
+          ahb_htrans = 2'b10;
+          read_started = 1'b1;
+        end
+        @(negedge hclk);
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      if (read_started && !ahb_hreadyout) begin
+        reads_cut++;
+      end
+      hresetn = 1'b0;
+      hclk_cycles(6);
+      hresetn = 1'b1;
+
+      read_value(address, word[31:0]);
+      read_value(address + 14'd4, word[63:32]);
+      check(word == old_word || word == new_word,
+            $sformatf("window word after a fabric reset %0d cycles into its high half is %h", offset, word));
+    end
+    check(reads_cut > 0, "a fabric reset cut a read in its data phase");
+
     // both resets together at their minimum lengths
     fork
       compute_reset(8);
@@ -444,6 +508,7 @@ module control_tb;
     read_expect(CTRL, 32'h00000001, '1);
     read_expect(CAPTURE_CFG, 32'h0000_0000, '1);
 
+    check(early_requests == 0, "no request reaches the clk half while bridge_rst is high");
     $display("%0d checks, %0d failures", checks, failures);
     if (failures == 0) begin
       $display("CONTROL TEST PASS");
