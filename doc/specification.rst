@@ -276,3 +276,26 @@ Memories
      - 45 entries of P
 
 Each macro sits behind a wrapper (``dpd_sram_64x28``, ``dpd_sram_128x64``, ``dpd_sram_256x64``) and has a behavioural model in ``rtl/sim``, because the kit ships only stubs for some of them. Read data are valid after the edge that follows the read. The macros have a typical timing view only, so timing derates them by 10%, and every figure that rests on them is an estimate.
+
+Size
+----
+
+The tap count is 3. The plan allowed 2 or 3 after a trial synthesis, but the ten macros that the block must hold include a pair of gain tables for every tap, so only 3 taps use them all. The first full-size synthesis (run synth-1 in ``runs/``) gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - synth-1
+   * - cells before scan
+     - about 39,000
+     - 89,859
+   * - flip-flops
+     - about 9,000
+     - 12,337
+   * - standard-cell area
+     - about 5,200 um2
+     - 11,931 um2
+
+The count lies within the limit of 100,000 placed cells, but well above the estimate. Most of the difference is in the arithmetic that the estimate sized too small: the RLS lane's four 30x30 products and its coefficient store, the reciprocal unit's own multipliers, and the regressor unit's 24x24 complex multiplier, which keeps full width because narrower operands lose up to 8 least significant bits of the fifth-order regressors. The core follows the synthesised area at 56% utilization, so it is larger than the planned 167 x 84 um, and the floorplan in the implementation manual is derived from it.
