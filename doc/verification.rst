@@ -29,7 +29,7 @@ Checks in every run
    * - ``ahb_hrdata``
      - every read that ends OKAY, against the register, window or model value
    * - ``STATUS``
-     - on every read: busy set in every state but idle, no unused bit or state code, valid flags constant and error code 0 while a pass runs, states in order
+     - on every read: busy set in every state but idle, no unused bit or state code, valid flags constant and error code 0 while a pass runs, states in order, and state 8 with beam-valid and g-valid clear right after every beam-factor command
    * - ``irq``
      - at rest after a pass or command, with the enabled bits, and low after the clear
    * - ``TRIGGER_IGNORED``
@@ -48,7 +48,7 @@ Runs
    * - ``workload``
      - One sample per cycle throughout. A pass of 25 snapshots from reset in bypass, bypass cleared, a second pass of 25 snapshots whose swap falls under the traffic. Prints ``FIGURE forward_samples_per_cycle``, ``FIGURE forward_latency_cycles`` and ``FIGURE update_cycles`` (the longest value read from ``UPDATE_CYCLES``).
    * - ``ahb``
-     - Reset values, read-write masks, every read-only register, every ERROR case of the manual (size, alignment, holes in the map, write to read-only, read of ``CMD``, refused commands, bypass cleared with no build, windows of a busy memory), every window at walking addresses, the low-then-high rule, the idle page of the path table, back-to-back transfers mixed with IDLE, BUSY and SEQ, transfers to another slave with wait states, the interrupt, a beam-factor command that saturates, and every arm refusal of ``SNAPSHOT_CFG`` and s.
+     - Reset values, read-write masks, every read-only register, every ERROR case of the manual (size, alignment, holes in the map, write to read-only, read of ``CMD``, refused commands, bypass cleared with no build, windows of a busy memory), every window at walking addresses, the low-then-high rule, the idle page of the path table, back-to-back transfers mixed with IDLE, BUSY and SEQ, transfers to another slave with wait states, the interrupt, a beam-factor command that saturates, one on a page whose quintic products p u are all ties that round down to even (the real part in half of the elements, the imaginary part in the other half), and every arm refusal of ``SNAPSHOT_CFG`` and s.
    * - ``reset_compute``
      - ``rst_n`` for its minimum of 8 cycles in mid-traffic, asserted at each of 18 ``clk`` cycles into a read or write transfer, with a read in the first ``hclk`` cycle after release; transfers inside a long reset; triggers on both sides of the dead time; reset values; a pass after a reset with every unit idle; a reset during an update and a pass after it.
    * - ``reset_fabric``
@@ -64,7 +64,7 @@ Runs
    * - ``rls_errors``
      - Arming without P-valid, codes 3, 4 and 5 from matrices written through the window, code 6 with a scaled error gain (which also saturates a component), code 1 from an observation gap and from a transmit gap, code 2 with and without a trigger, and a pass that completes afterwards. Coefficients, bank and output must not change on an error.
    * - ``abort``
-     - Aborts during P initialisation and the beam-factor command, arming without P-valid, beam-valid or g-valid, aborts in states 1, 2, 3, 4 and 6, a page flip right after a trigger, a pass after the abort in state 6, and an abort aimed right after the updates.
+     - Aborts during P initialisation and the beam-factor command, arming without P-valid, beam-valid or g-valid, a beam-factor command aborted while beam-valid is set (after which ``ERROR_GAIN`` must not set g-valid and the arm is refused), aborts in states 1, 2, 3, 4 and 6, a page flip right after a trigger, a pass after the abort in state 6, and an abort aimed right after the updates.
    * - ``bypass``
      - Passes in bypass, corrected, and in bypass again (correction applied to the identity), a bypass change during the capture (code 8), and a corrected pass after it.
    * - ``forward``
@@ -127,5 +127,19 @@ Limits
 ------
 
 States 5 and 7 each last one cycle, so an abort cannot be aimed at them over AHB. The ``abort`` run sends its last abort as soon as a read no longer shows state 4 and accepts either outcome, aborted with a unchanged or complete with the new tables, whichever the final ``STATUS`` reports. The saturation of ``TRIGGER_IGNORED`` at 65,535 is not reached. The scan ports are not exercised. ``irq`` is compared only at rest, not in the cycles in which a status bit changes. A compute reset is always asserted and released at a falling edge of ``clk``, so the runs do not vary its phase within the cycle.
+
+Three pieces of logic cannot change any port in any input sequence from reset, so no run can show a fault in them, and their mutants survive the sign-off mutant check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - why no port shows it
+   * - fabric reset of the ``clk`` half of the bridge (``u_reset.hresetn_held``, ``bridge_rst``)
+     - While ``hresetn`` is low, ``req`` is low. Every state of the ``clk`` half returns to idle with ``ack`` low within six ``clk`` cycles of ``req`` falling, which is well inside the 15 ns of the shortest fabric reset, so the next request always finds the bridge idle. The reset only decides whether a write in flight lands, and the interface manual leaves that open.
+   * - carry out of column 56 in the last level of the reciprocal's carry-save tree (``u_rls.u_recip.u_tree``)
+     - Only the last product, R = rne(G F, 30), uses bits 57 and up. F differs from 2^29 by less than 2^15, so Booth digits 8 to 11 are zero, and columns 47 and up of the partial-product rows hold only the sign constants. Five levels of 3:2 carry a data bit up by at most five columns, so at column 56 the sum and carry rows formed from them always hold 1 and 0. The other products use bits 50 and below.
+   * - clear of the reciprocal's step register on a compute reset, an abort or an RLS error (``u_rls.u_recip.step``)
+     - Without the clear, the remaining steps run on, or wait for the engine's gated clock and run on at its next command, and end within 14 of its cycles. They load only the unit's own operand registers and its mantissa. The next reciprocal starts at cycle 99 of the first update of a new run and loads all of them again before R is used.
 
 Failures on the current design stand in the sign-off open items.

@@ -17,7 +17,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model import capture, forward, pa, regressor, rls, table_builder  # noqa: E402
-from model.fixed import sat, to_unsigned  # noqa: E402
+from model.fixed import rne, sat, to_unsigned  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
@@ -458,6 +458,38 @@ def workload():
     return case.write()
 
 
+def rne_array(value, shift):
+    """rne of every element of an integer array."""
+    floor = value >> shift
+    remainder = value - (floor << shift)
+    half = 1 << (shift - 1)
+    return floor + ((remainder > half) | ((remainder == half) & ((floor & 1) == 1)))
+
+
+def tie_page(rng):
+    """64 path words whose quintic product v = rne(p u, 22) is a tie that rounds down to even,
+    in the real part for even elements and in the imaginary part for odd ones."""
+    found = ([], [])
+    while min(len(found[0]), len(found[1])) < 32:
+        w = rng.integers(-24000, 24001, (2, 1 << 20))
+        c = rng.integers(-32768, 32768, (2, 1 << 20))
+        p = rne_array(w[0] * w[0] + w[1] * w[1], 9)
+        u = (rne_array(c[0] * w[0] - c[1] * w[1], 9), rne_array(c[0] * w[1] + c[1] * w[0], 9))
+        for part in (0, 1):
+            product = p * u[part]
+            tie = (product & ((1 << 22) - 1)) == 1 << 21
+            odd = ((product + (1 << 21)) >> 22) & 1 == 1
+            for index in np.flatnonzero(tie & odd):
+                found[part].append(((int(w[0, index]), int(w[1, index])), (int(c[0, index]), int(c[1, index]))))
+    words = []
+    for element in range(64):
+        w, c = found[element % 2][element // 2]
+        product = regressor.power(w) * regressor.round_complex(regressor.cmul(c, w), 9)[element % 2]
+        assert rne(product, 22) << 22 == product - (1 << 21)
+        words.append(regressor.path_word(w, c))
+    return words
+
+
 def ahb():
     case = Case("ahb", 390)
     case.stream(0, Stream(390, gaps_of_13(390), seed=21))
@@ -466,6 +498,13 @@ def ahb():
     words = [regressor.path_word((32767, 0), (32767, -32768))] * 64
     case.vectors.block(PATH, words)
     case.vectors.block(HEADER + 8, beam_words(regressor.beam_factors(words)))
+
+    # a page of quintic ties, whose factors must stay in range because saturation would hide the ties in b5
+    words = tie_page(np.random.default_rng(31))
+    beam = regressor.beam_factors(words)
+    assert all(abs(part) < (1 << 23) - 1 for factor in beam for part in factor)
+    case.vectors.block(PATH + 64, words)
+    case.vectors.block(HEADER + 16, beam_words(beam))
     return case.write()
 
 

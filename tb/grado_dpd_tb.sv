@@ -36,6 +36,7 @@ module grado_dpd_tb;
   localparam int STATE_RLS = 4;
   localparam int STATE_BUILD = 6;
   localparam int STATE_SWAP = 7;
+  localparam int STATE_BEAM = 8;
 
   localparam int ST_BUSY = 4;
   localparam int ST_P_VALID = 5;
@@ -1098,6 +1099,10 @@ module grado_dpd_tb;
   task automatic do_beam(input int vector);
     logic [31:0] status;
     reg_write(REG_CMD, CMD_BEAM);
+    read_status(status);
+    check("state while the beam command runs", status[3:0], STATE_BEAM);
+    check("beam-valid while the beam command runs", status[ST_BEAM_VALID], 1'b0);
+    check("g-valid while the beam command runs", status[ST_G_VALID], 1'b0);
     do_wait_command("beam factors");
     read_status(status);
     check("beam-valid after the beam command", status[ST_BEAM_VALID], 1'b1);
@@ -1611,6 +1616,12 @@ module grado_dpd_tb;
       ahb_wait(id, unused, error);
       wait_command("P initialisation");
     end
+
+    // quintic products on ties, which rne must round to even
+    write_block(WIN_PATH, V_PATH + 64, 64);
+    set_reg(REG_CTRL, 32'h1);
+    beam_command(V_HEADER + 16);
+
     read_status(status);
     check("STATUS with P-valid and beam-valid", status, 32'h60);
     expect_error(1'b1, REG_CMD, CMD_ARM, "arm without g-valid");
@@ -1800,6 +1811,14 @@ module grado_dpd_tb;
     expect_error(1'b1, REG_CMD, CMD_ARM, "arm after an aborted beam command");
     beam_command(V_HEADER + 8);
     expect_error(1'b1, REG_CMD, CMD_ARM, "arm without g-valid after the beam command");
+    set_reg(REG_ERROR_GAIN, vec[V_HEADER + 2][31:0]);
+
+    // an aborted beam command leaves beam-valid clear, so a gain written after it is not valid
+    abort_command(CMD_BEAM, 32'h7020, "abort of a beam command with beam-valid set");
+    set_reg(REG_ERROR_GAIN, vec[V_HEADER + 2][31:0]);
+    expect_read(REG_STATUS, 32'h7020, "STATUS after ERROR_GAIN without beam-valid");
+    expect_error(1'b1, REG_CMD, CMD_ARM, "arm after a beam command was aborted with beam-valid set");
+    beam_command(V_HEADER + 8);
     set_reg(REG_ERROR_GAIN, vec[V_HEADER + 2][31:0]);
 
     abort_pass(0, STATE_ARMED);
