@@ -21,7 +21,7 @@ Resets
 
 Let A be the first rising edge of ``clk`` that samples ``rst_n`` low. The first synchroniser stage takes the low level at A, the second at A + 1, and the distribution register raises ``rst`` at A + 2, so registers are reset from edge A + 3. On release the same three edges apply, and ``rst`` falls after edge R + 2. This gives the dead time of the interface manual, and ``rst`` stays high for exactly as many edges as ``rst_n`` was sampled low. The minimum of 8 cycles is set by the forward path. Its datapath registers have no reset, and 8 edges of ``rst`` with the input register held invalid flush all 8 stages, so no sample taken before the reset reaches ``pd_i`` and ``pd_q``. One edge of ``rst`` is enough for every register that has a reset.
 
-The ``clk`` half of the bridge must be reset as well as the ``hclk`` half. Otherwise a transfer that it took before the reset could complete afterwards, and its acknowledge would answer the first request after the release. Because ``hresetn`` is an input timed on ``hclk``, the crossing is launched from ``hresetn_held``, an ``hclk`` register, and not from the port.
+The ``clk`` half of the bridge is reset as well as the ``hclk`` half, so that it starts from a known state after power-up and drops a transfer that it has not yet carried out. In normal operation the handshake alone returns it to idle within about six ``clk`` cycles of ``req`` falling, so the bridge reset decides only whether a write in flight lands, which the interface manual leaves open. Because ``hresetn`` is an input timed on ``hclk``, the crossing is launched from ``hresetn_held``, an ``hclk`` register, and not from the port.
 
 Let H0 be the first ``hclk`` edge that samples ``hresetn`` low, and H1, H2 and so on the edges after it. The latest times below allow one metastable stage in each synchroniser.
 
