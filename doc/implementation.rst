@@ -1,0 +1,303 @@
+Grado-DPD implementation
+========================
+
+``grado_dpd`` is hardened as one flat ASAP7 block. Synthesis is the stock ORFS Yosys flow at the slow corner, and every later stage is an OpenROAD Tcl script of the project in ``flow/scripts``. Each stage reads the database of the one before it and writes its own, and ``make`` reruns a stage when the hash of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - database
+     - work
+   * - synthesis
+     - ``flow/config.mk`` (ORFS)
+     - ``1_synth.v``
+     - SystemVerilog through the slang front end, flattened, mapped at SS with LVT cells
+   * - floorplan
+     - ``floorplan.tcl``
+     - ``2_1_floorplan.odb``
+     - outline, macros, pins, taps, keep-outs, fabric domain to RVT
+   * - scan replacement
+     - ``scan_replace.tcl``
+     - ``2_2_scan.odb``
+     - every DFFHQN flop rebuilt as the SDFH flop of the same drive and Vt
+   * - power grid
+     - ``pdn.tcl``
+     - ``2_3_pdn.odb``
+     - rails and straps from M1 to M9, supply checks
+   * - global placement
+     - ``global_place.tcl``
+     - ``3_1_global.odb``
+     - timing-driven and routability-driven placement
+   * - scan stitching
+     - ``scan_stitch.tcl``
+     - ``3_2_stitch.odb``
+     - SE on ``scan_en``, nine chains ordered by location, endpoint check
+   * - detailed placement
+     - ``detail_place.tcl``
+     - ``3_3_place.odb``
+     - port buffers, electrical and setup repair, legalization
+
+Build output is written under ``build/flow``. The stages use 8 threads, so that a run repeats exactly. ``make place`` runs everything up to detailed placement, and ``make ci`` runs the landing checks (see Continuous integration).
+
+Constraints
+-----------
+
+The constraints are in ps and fF, one file for each mode, with the part that both modes share in ``flow/constraints/common.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``func``
+     - ``shift``
+   * - ``clk`` period
+     - 941 ps
+     - 10 ns
+   * - ``hclk`` period
+     - 2.5 ns
+     - 10 ns
+   * - ``scan_en``
+     - case analysis 0
+     - case analysis 1
+   * - uncertainty
+     - 28 ps setup, 8 ps hold
+     - 28 ps setup, 8 ps hold
+   * - derates
+     - 5% early and late on cells and nets, 10% on the macros
+     - as ``func``
+   * - outside driver and load
+     - ``BUFx2_ASAP7_75t_R`` on every input, 5 fF on every output
+     - as ``func``
+
+Port delays count from the mean clock arrival at the registers (``at_mean_arrival``), and every port has a minimum delay of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` maximum
+     - ``shift`` maximum
+   * - ``tx_*``, ``cap_trigger``
+     - ``clk``
+     - input 424 ps
+     - 4 ns
+   * - ``obs_*``
+     - ``clk``
+     - input 376 ps
+     - 4 ns
+   * - ``pd_*``
+     - ``clk``
+     - output 470 ps
+     - 4 ns
+   * - ``ahb_*``, ``hresetn``, ``irq``
+     - ``hclk``
+     - 1.0 ns each way
+     - 4 ns
+   * - ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 40% of the period
+     - 4 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``hclk``
+     - 40% of the period
+     - 4 ns
+
+There are two kinds of exception, each with its reason beside it. Paths between ``clk`` and ``hclk`` are bounded by ``set_max_delay -ignore_clock_latency`` to one compute period (941 ps) and have no hold check. Only the bridge's held payload, its request and acknowledge, ``irq`` and the registered ``hresetn`` cross, and each arrives at a synchroniser or at a register that a synchronised handshake enables. ``rst_n`` is bounded the same way from its pin to the first stage of its synchroniser.
+
+The flow reads ``func.sdc`` and then removes the case analysis on ``scan_en``, so that the scan inputs are timed at the functional period and get their hold repair with the rest. It also cuts the paths that start at ``scan_en``, because sign-off holds the port constant in both modes and never times its edges. Left timed, its 12,583 loads were buffered into a chain that hid every functional path (see the run record place-1).
+
+Outline and utilization
+-----------------------
+
+The core is sized from the synthesised netlist, before scan, at 56% utilization including the macros, as a 2:1 rectangle with the long side west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after synthesis, by their LEF outlines
+     - 11,610.7 um2
+   * - macros (six 64x28, two 128x64, two 256x64)
+     - 2,653.5 um2
+   * - core area, (11,610.7 + 2,653.5) / 0.56
+     - 25,472 um2
+   * - core height, sqrt(25,472 / 2) rounded to whole rows of 0.27 um
+     - 112.86 um (418 rows)
+   * - core width, area over height rounded to whole sites of 0.054 um
+     - 225.67 um
+   * - core margin on every side
+     - 2.16 um
+   * - die
+     - 229.99 x 117.18 um
+
+The 2.16 um margin is a common multiple of the row height and of the 48 nm M4 track pitch, so the core origin keeps the macros' pins on track. Scan replacement adds 0.073 um2 to each of the 12,512 flops, about 910 um2, and the floorplan adds 2,820 taps and endcaps, so detailed placement ends at 59%. The clock tree, hold buffers and repair are budgeted to bring it to about 70%.
+
+The synthesised area is 2.2 times the plan's estimate of 5,200 um2, and the core is 1.8 times the plan's 14,000 um2. The figures above are those of the current RTL and move with it, since the core is recomputed at every run.
+
+Macro placement
+---------------
+
+The macros are found by master name and instance name, and each is placed at a position that the script derives from the core and from the macros already placed. Every macro pin is on the west edge of the macro in M4, so a macro turned MY faces east. Only R0 and MY are used, because the macros' horizontal M4 supply pins must cross the vertical M5 straps. Each origin is rounded down to the 48 nm M4 track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+     - reason
+   * - ``u_capture_mem`` (256x64)
+     - south-west corner, flush with the west and south core edges
+     - MY
+     - beside the transmit and observation pins, pins toward the capture logic
+   * - ``u_gain_t{0,1,2}_b{0,1}`` (64x28)
+     - one abutting column, 20 um east of the capture memory, centred on the core's middle, tap 0 at the top
+     - MY
+     - the forward path's band through the middle of the die, pins toward the multipliers east of it
+   * - ``u_path_mem`` (128x64)
+     - south edge, centred in x
+     - R0
+     - under the regressor unit, pins toward the capture memory that it also reads
+   * - ``u_matrix_mem`` (128x64)
+     - north-east corner, flush with the north and east core edges
+     - R0
+     - pins west toward the RLS engine
+   * - ``u_snapshot_mem`` (256x64)
+     - north edge, 33 um west of the matrix memory
+     - MY
+     - pins east toward the RLS engine, which sits between the two
+
+The column of gain tables is 36 um tall and abuts, so it needs no channel. The 20 um channel west of it holds the capture unit's own logic and the first forward stages, and the 33 um channel between the snapshot and matrix memories holds the RLS lane. Both are wider than 14 um, so their rows get taps. Rows are cut 2 um around every macro. Wherever a macro leaves a gap of less than 14 um to another macro or to the core edge, the script puts a hard placement blockage over the gap, because such short rows would have cells beyond the 30 um tap reach. With the present outline these are the slivers of under 0.05 um left by rounding the flush macros to the track grid.
+
+Pin placement
+-------------
+
+Pins are placed by script on the die edge, in bit order, 0.432 um apart (nine tracks), on M4 on the west and east edges and on M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - position
+   * - west
+     - ``tx_i[15:0]``, ``clk``, ``rst_n``, ``tx_valid``, ``tx_q[15:0]``
+     - centred on the free edge north of the capture memory
+   * - east
+     - ``pd_i[15:0]``, ``pd_valid``, ``pd_q[15:0]``
+     - centred on the free edge south of the matrix memory
+   * - south
+     - ``obs_i[15:0]``, ``obs_valid``, ``obs_q[15:0]``
+     - centred on the channel east of the capture memory, which faces the memory's pins
+   * - north
+     - ``cap_trigger``, ``hclk``, ``hresetn``, AHB-Lite inputs, AHB-Lite outputs, ``irq``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - from the same channel eastward, over the table builder and the control unit
+
+A port that the pin plan does not name stops the floorplan.
+
+Power grid
+----------
+
+The grid is one mesh from the M1 and M2 rails to M9, whose straps are the block's supply pins. M6 and M8 both run horizontally, so M7 straps join them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - joined to
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54 (one row pair)
+     - each other, and M2 to M5
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - M6, and the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - M7, cut pitch 0.078 um
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - M9, cut pitch 0.114 um
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - block pins
+
+The M5 and M6 pitch is the platform's. The via arrays from M6 to M7 and from M8 to M9 take the cut pitches above, which the kit's notes give because pdngen's default arrays break the V6 spacing rule and the M9 via spacing in the streamed layout. No GDS has been checked against the deck yet. The M7 straps take 10% of the M7 tracks, which the signals share. Static IR drop is analysed only on the routed layout, against the limit of 3% on each rail, so the M7 to M9 pitch may still tighten. After the grid is built the stage connects every supply pin by ``global_connect``, stops if any pin of any instance is on no supply net, and runs ``check_power_grid`` on VDD and VSS.
+
+Clock, scan and Vt
+------------------
+
+Both clocks enter as ideal clocks until the tree is built. ``clk`` comes in mid-west beside the transmit pins, and ``hclk`` on the north edge beside the AHB-Lite pins. The clock gates are the RTL's ``ICGx1_ASAP7_75t_R`` instances, whose SE pin is on ``scan_en``.
+
+Scan replacement runs after the floorplan, because the core is sized on the netlist before scan. Each DFFHQN flop is deleted and rebuilt under its own name as the SDFH flop of the same drive and Vt, with its CLK, D and QN nets. SE and SI stay open until stitching, so that the electrical repair inside timing-driven global placement does not rebuild the 12,500-load ``scan_en`` net at every pass. The flow's ``scan_replace`` is not used, because it crashes on ASAP7. Both cells invert from D to QN in the same way, so the function is unchanged. After global placement every SE pin is put on ``scan_en`` and nine chains are stitched by location:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - order
+   * - 0 to 7
+     - ``clk``
+     - eight strips of equal flop count from west to east, each walked from north to south in rows of 5.4 um, alternating direction
+   * - 8
+     - ``hclk``
+     - the fabric domain's flops, walked the same way
+
+With 12,512 flops the compute chains hold 1,552 or 1,553 flops and the fabric chain 91, so a full load takes 15.5 us at the 100 MHz shift clock. No chain mixes clocks. The first stage of every synchroniser is stitched directly ahead of its own second stage, so no chain ends on a first stage, and the only scan input that a first stage drives is that of its own second stage. ``scan_out`` is tied low in the RTL, and the stitching moves each port onto the last QN of its chain and removes the tie.
+
+The Vt plan is set in the stage settings from the start:
+
+- Synthesis maps to LVT only. The RTL's clock gates are RVT.
+- The floorplan stage moves the fabric domain to RVT: the ``hclk`` registers and the cells of their input cones that no ``clk`` register or output shares.
+- Port buffers, electrical repair and global placement use LVT only.
+- Setup repair after placement may use SLVT where it needs it.
+- Hold buffers, from the clock-tree stage on, are RVT.
+
+Every placement stage prints the Vt mix. The leakage-recovery ECO later brings the closed database to at least 30% RVT and at most 32% SLVT.
+
+Placement
+---------
+
+Global placement removes the synthesis buffers and runs timing-driven and routability-driven at a target density of 0.65. After stitching, detailed placement buffers the ports, repairs slew, capacitance and fanout, repairs setup on the worst 10% of the failing endpoints, legalizes and runs ``check_placement``.
+
+Continuous integration
+----------------------
+
+``make ci`` runs, in this order, the bench checks of ``signoff`` (lock, design and bench), the model's pytest, the flow through scan stitching after global placement, the plan check and ``signoff run --early`` on the stitched database. The flow itself fails on these conditions:
+
+- a constraint that matches nothing, in any stage that reads ``func.sdc``,
+- a macro outside the core, in an orientation other than R0 or MY, or overlapping another, at the floorplan,
+- a supply pin on no net, or a supply net that ``check_power_grid`` finds broken, at the power grid,
+- an unconstrained or unclocked endpoint, or a loop, after stitching (the SE pins aside, which the flow leaves untimed).
+
+The plan check (``flow/scripts/check_plan.tcl``) holds the stitched database and the flow settings to the floorplan and scan targets of the specification:
+
+- the settings' utilization, aspect ratio, 14 um channel, routing layers and chain count,
+- the utilization of the synthesised netlist in the core (within half a point of 56%) and the aspect ratio of the core (within 1% of 2:1),
+- the orientation of each macro, and a placement blockage over every gap under 14 um,
+- every port on its planned edge, no pin above M7, and supply pins on M9 only,
+- nine chains, eight in ``clk`` and one in ``hclk``, each from its ``scan_in`` to its ``scan_out``, every scan flop on exactly one chain with SE on ``scan_en``, and no chain ending on a synchroniser's first stage.
+
+The plan check was seen to fail on a bad input. A copy of the stitched database was written with the capture memory turned to R0 (which also opens a 3.28 um gap at its side) and with the pin of ``tx_valid`` moved to the north edge. The check then reported three failures, the orientation, the unblocked gap and the pin side, and exited with status 1, while the unchanged database passed.

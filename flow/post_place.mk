@@ -1,0 +1,76 @@
+VIEWS ?= build/grado_dpd/views
+python = $(or $(PYTHON_EXE),python3)
+post_scripts = $(scripts) flow/scripts/vt_mix.tcl
+
+# one session for each mode and corner
+define clock_report
+CLOCK_REPORT_DB=$(1) CLOCK_REPORT_MODE=$(2) CLOCK_REPORT_CORNER=$(3) $(openroad) flow/scripts/clock_report.tcl 2>&1 \
+  | tee $(BUILD)/logs/clock_$(basename $(1))_$(2)_$(3).log
+endef
+
+define view
+VIEWS=$(VIEWS) $(1) $(openroad) flow/scripts/views.tcl 2>&1 | tee -a $(BUILD)/logs/7_views.log
+endef
+
+.PHONY: cts route finish gds views clock-report signoff
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_2_route.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(VIEWS)/grado_dpd.lef
+
+$(BUILD)/4_cts.hash: $(BUILD)/3_3_place.hash flow/scripts/cts.tcl flow/scripts/clock_report.tcl $(post_scripts) FORCE
+	$(stamp)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash $(BUILD)/3_3_place.odb
+	$(call stage,cts)
+	$(call clock_report,4_cts.odb,func,slow)
+	$(call clock_report,4_cts.odb,func,fast)
+
+$(BUILD)/5_1_grt.hash: $(BUILD)/4_cts.hash flow/scripts/global_route.tcl $(post_scripts) FORCE
+	$(stamp)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.hash $(BUILD)/4_cts.odb
+	$(call stage,global_route)
+
+$(BUILD)/5_2_route.hash: $(BUILD)/5_1_grt.hash flow/scripts/detail_route.tcl $(post_scripts) FORCE
+	$(stamp)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.hash $(BUILD)/5_1_grt.odb
+	$(call stage,detail_route)
+
+$(BUILD)/6_final.hash: $(BUILD)/5_2_route.hash flow/scripts/finish.tcl $(post_scripts) FORCE
+	$(stamp)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.hash $(BUILD)/5_2_route.odb
+	$(call stage,finish)
+
+$(BUILD)/6_gds.hash: $(BUILD)/6_final.hash flow/scripts/gds.py FORCE
+	$(stamp)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.hash $(BUILD)/6_final.odb
+	$(python) flow/scripts/gds.py $(BUILD)/6_final.def $@ 2>&1 | tee $(BUILD)/logs/6_gds.log
+
+$(BUILD)/7_views.hash: $(BUILD)/6_gds.hash flow/scripts/views.tcl FORCE
+	$(stamp)
+
+$(VIEWS)/grado_dpd.lef: $(BUILD)/7_views.hash $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	rm -f $(BUILD)/logs/7_views.log
+	$(call view,VIEW_CORNER=slow VIEW_MODE=func)
+	$(call view,VIEW_CORNER=slow VIEW_MODE=shift)
+	$(call view,VIEW_CORNER=fast)
+	$(call view,VIEW_CORNER=slow)
+	cp $(BUILD)/6_final.gds $(VIEWS)/grado_dpd.gds
+	cp $(BUILD)/6_final.v $(VIEWS)/grado_dpd.v
+	cp $(BUILD)/6_final.spef $(VIEWS)/grado_dpd.spef
+
+clock-report: $(BUILD)/6_final.odb
+	$(call clock_report,6_final.odb,func,slow)
+	$(call clock_report,6_final.odb,func,fast)
+	$(call clock_report,6_final.odb,shift,slow)
+	$(call clock_report,6_final.odb,shift,fast)
+
+signoff: gds views clock-report
+	signoff run signoff/grado_dpd.toml --out build/signoff/grado_dpd

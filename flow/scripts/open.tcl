@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(BUILD)
+set_thread_count $::env(NUM_CORES)
+
+# libraries by corner
+define_corners slow fast
+foreach flavour {LVT RVT SLVT} {
+  foreach {corner tag} {slow SS fast FF} {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $group _] family date
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_${date}.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+  }
+}
+foreach macro $macro_masters {
+  read_liberty -corner slow $platform/lib/NLDM/$macro.lib
+  read_liberty -corner fast $platform/lib/NLDM/$macro.lib
+}
+
+# design
+if {[info exists input]} {
+  read_db $build/$input
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_verilog $build/1_synth.v
+  link_design $design
+}
+set block [ord::get_db_block]
+
+# a constraint that matches nothing stops the flow
+utl::teeStringBegin
+read_sdc $::env(ROOT)/flow/constraints/func.sdc
+set sdc_log [utl::teeStringEnd]
+if {[regexp {not found|no valid objects} $sdc_log]} {
+  error "func.sdc names objects that the design lacks"
+}
+
+# the flow leaves scan_en free so that the scan inputs are timed and get hold repair too. Its own edges are
+# never timed, because sign-off holds it constant in both modes
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+if {[info exists input]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}

@@ -1,0 +1,38 @@
+set design grado_dpd
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_masters {fakeram7_64x28 fakeram7_128x64 fakeram_256x64}
+
+# cells that no stage uses: the platform's congestion list, DFFHQx4 (no scan twin), latches and
+# negative-edge or reset flops (no scan twin either), and the clock gates with a fixed duty cycle
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICGx*DC_*}
+
+# floorplan
+set utilization 0.56
+set aspect_ratio 2.0
+set core_margin 2.16
+set macro_halo 2.0
+set min_channel 14.0
+set capture_channel 20.0
+set rls_channel 33.0
+set pin_pitch 0.432
+set pin_layers {west M4 east M4 north M5 south M5}
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_L
+
+# scan
+set compute_chains 8
+
+# power grid
+set supply_pin_layer M9
+
+# placement
+set place_density 0.65
+set setup_repair_tns 10
+
+# routing layers, signals and clocks no higher than M7
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# vt: lvt base, slvt only where setup repair needs it, rvt for the fabric domain and hold buffers
+set base_vt L
+set fabric_vt R

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(BUILD)
+set views $::env(VIEWS)
+set corner $::env(VIEW_CORNER)
+file mkdir $views
+
+# with several corners loaded, every timing view would take the slow clock-to-output, so a session reads one.
+set tag [dict get {slow SS fast FF} $corner]
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+    lassign [split $group _] family date
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_${date}.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $build/6_final.odb
+read_spef $build/6_final.spef
+set ::clock_tree_built 1
+
+# constraints as signed off, one file a mode
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  read_sdc $::env(ROOT)/flow/constraints/$mode.sdc
+  write_sdc -no_timestamp $views/${design}_$mode.sdc
+  exit
+}
+
+# the timing model would count the outside driver of the clock port into every arc, so it is written from a
+# run-time copy of the functional constraints without set_driving_cell.
+set constraints $build/views_sdc
+file mkdir $constraints
+foreach name {func common} {
+  set file [open $::env(ROOT)/flow/constraints/$name.sdc]
+  set text [read $file]
+  close $file
+  regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+  set file [open $constraints/$name.sdc w]
+  puts -nonewline $file $text
+  close $file
+}
+read_sdc $constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_[string tolower $tag] -cell_name $design \
+  $views/${design}_[string tolower $tag].lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
