@@ -100,7 +100,7 @@ clean-flow:
 
 # landing checks: bench, model, and the flow through global placement
 ci:
-	signoff run signoff/grado_dpd.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/grado_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	python3 -m pytest -q tests/model
 	$(MAKE) --no-print-directory $(BUILD)/3_2_stitch.odb
 	CHECK_ODB=3_2_stitch.odb $(openroad) flow/scripts/check_plan.tcl 2>&1 | tee $(BUILD)/logs/check_plan.log
