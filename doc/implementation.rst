@@ -134,7 +134,7 @@ The core is sized from the synthesised netlist, before scan, at 56% utilization 
    * - die
      - 229.99 x 117.18 um
 
-The 2.16 um margin is a common multiple of the row height and of the 48 nm M4 track pitch, so the core origin keeps the macros' pins on track. Scan replacement adds 0.073 um2 to each of the 12,512 flops, about 910 um2, and the floorplan adds 2,820 taps and endcaps, so detailed placement ends at 59%. The clock tree, hold buffers and repair are budgeted to bring it to about 70%.
+The 2.16 um margin is a common multiple of the row height and of the 48 nm M4 track pitch, so the core origin keeps the macros' pins on track. Scan replacement adds 0.073 um2 to each of the 12,512 flops, about 910 um2, and the floorplan adds 2,820 taps and endcaps, so detailed placement ends at 60%. The clock tree, hold buffers and repair are budgeted to bring it to about 70%.
 
 The synthesised area is 2.2 times the plan's estimate of 5,200 um2, and the core is 1.8 times the plan's 14,000 um2. The figures above are those of the current RTL and move with it, since the core is recomputed at every run.
 
@@ -171,7 +171,7 @@ The macros are found by master name and instance name, and each is placed at a p
      - MY
      - pins east toward the RLS engine, which sits between the two
 
-The column of gain tables is 36 um tall and abuts, so it needs no channel. The 20 um channel west of it holds the capture unit's own logic and the first forward stages, and the 33 um channel between the snapshot and matrix memories holds the RLS lane. Both are wider than 14 um, so their rows get taps. Rows are cut 2 um around every macro. Wherever a macro leaves a gap of less than 14 um to another macro or to the core edge, the script puts a hard placement blockage over the gap, because such short rows would have cells beyond the 30 um tap reach. With the present outline these are the slivers of under 0.05 um left by rounding the flush macros to the track grid.
+The six gain tables abut in a column 36 um tall, so it needs no channel. The 20 um channel west of it holds the capture unit's own logic and the first forward stages, and the 33 um channel between the snapshot and matrix memories holds the RLS lane. Both are wider than 14 um, so their rows get taps. Rows are cut 2 um around every macro. Wherever a macro leaves a gap of less than 14 um to another macro or to the core edge, the script puts a hard placement blockage over the gap, because such short rows would have cells beyond the 30 um tap reach. With the present outline these are the slivers of under 0.05 um left by rounding the flush macros to the track grid.
 
 Pin placement
 -------------
@@ -291,6 +291,8 @@ Continuous integration
 - a macro outside the core, in an orientation other than R0 or MY, or overlapping another, at the floorplan,
 - a supply pin on no net, or a supply net that ``check_power_grid`` finds broken, at the power grid,
 - an unconstrained or unclocked endpoint, or a loop, after stitching (the SE pins aside, which the flow leaves untimed).
+
+A run of ``.ci/run`` on a copy of the repository without ``build``, with an empty home folder and ``CI=true``, took 18 minutes and exited with status 0: about 1 minute for the package installs, 6 minutes for the bench, coverage and mutant checks, 4 minutes for synthesis, 1 minute for floorplan, scan replacement and power grid, 6 minutes for global placement, and 2 minutes for stitching, the plan check and the early sign-off run.
 
 The plan check (``flow/scripts/check_plan.tcl``) holds the stitched database and the flow settings to the floorplan and scan targets of the specification:
 

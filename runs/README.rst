@@ -1,0 +1,52 @@
+Grado-DPD runs
+==============
+
+Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute clock, 28 ps of setup uncertainty and 5% OCV (10% on the macros). Slack is in ps, read with ideal clocks and placement parasitics until the clock tree is built. Overflow is global routing's, so it is blank before routing, and no run has reached DRC yet. Area is the cell area with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`synth-1`
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 14,584 (89,859 cells)
+   * - :doc:`place-1`
+     - scan stitching after global placement
+     - -2,106.5
+     - -10,741,283
+     -
+     -
+     -
+     - 14,083 (placed cells)
+   * - :doc:`place-2`
+     - detailed placement
+     - -4.6
+     - -6.3
+     - -2.4, not repaired
+     -
+     -
+     - 15,138 (59%)
+   * - :doc:`place-3`
+     - detailed placement
+     - +0.1
+     - 0
+     - -4.1, not repaired
+     -
+     -
+     - 15,221 (60%)
+
+The layout of place-3 after detailed placement (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red):
+
+.. image:: place-3.png
