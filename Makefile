@@ -105,3 +105,13 @@ ci:
 	$(MAKE) --no-print-directory $(BUILD)/3_2_stitch.odb
 	CHECK_ODB=3_2_stitch.odb $(openroad) flow/scripts/check_plan.tcl 2>&1 | tee $(BUILD)/logs/check_plan.log
 	signoff run signoff/grado_dpd.toml --early $(BUILD)/3_2_stitch.odb --out build/signoff/ci-early
+
+include flow/post_place.mk
+
+# the project's own checks beside the sign-off run
+.PHONY: netlist-checks
+netlist-checks: $(BUILD)/6_final.odb
+	python3 tests/netlist/four_state.py $(BUILD)/1_synth.v
+	python3 tests/netlist/scan_shift.py $(BUILD)/6_final.odb
+
+signoff: netlist-checks
