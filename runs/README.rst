@@ -46,6 +46,32 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      -
      -
      - 15,221 (60%)
+   * - :doc:`post_sram_clock`
+     - clock tree, on an early partial placement
+     - about -650
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`post_cts`
+     - clock tree and hold repair
+     - -0.1
+     - -0.1
+     - +4.9 at FF
+     -
+     -
+     - 16,122 (63%)
+   * - :doc:`post_grt`
+     - global route and repair
+     - -0.1
+     - -0.1
+     - +9.1 at FF
+     - 0
+     -
+     - 16,190 (64%)
+
+The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
 The layout of place-3 after detailed placement (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red):
 
