@@ -1,0 +1,156 @@
+Grado-DPD clock tree, routing and finishing
+===========================================
+
+The stages after detailed placement build the clock trees, route the block and write the layout and the hand-off views. Each is an OpenROAD script in ``flow/scripts`` that reads the database of the stage before it, and ``flow/post_place.mk`` holds their make rules, with the same hash stamps as the stages up to placement. Every stage reads the libraries of both corners (SS and FF, all three Vt flavours, the macros' typical view in both) and the functional constraints, with ``scan_en`` left free as in placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - output in the build folder
+     - work
+   * - ``cts``
+     - ``cts.tcl``
+     - ``4_cts.odb``
+     - clock trees, SRAM clock buffers, port clock buffers, setup and hold repair
+   * - ``route``
+     - ``global_route.tcl``, ``detail_route.tcl``
+     - ``5_1_grt.odb``, ``5_2_route.odb``
+     - global route, repair on routed parasitics, antenna check, detailed route
+   * - ``finish``
+     - ``finish.tcl``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``
+     - filler, supply connection, netlist, extraction
+   * - ``gds``
+     - ``gds.py``
+     - ``6_final.gds``
+     - KLayout stream with the kit's cell layouts
+   * - ``views``
+     - ``views.tcl``
+     - hand-off views in ``build/grado_dpd/views``
+     - Liberty, LEF abstract, constraints by mode, copies of the layout, netlist and parasitics
+   * - ``clock-report``
+     - ``clock_report.tcl``
+     - ``reports/clock_*.tsv``
+     - clock latency, skew and slew in each mode and corner
+   * - ``signoff``
+     - none
+     - ``build/signoff/grado_dpd``
+     - the sign-off command on the finished block
+
+Clock tree
+----------
+
+``clk`` enters on the west edge and ``hclk`` on the north edge. Each is built as one register tree of ``BUFx12f_ASAP7_75t_L`` buffers, clustered at up to 24 sinks within 40 um, with the clock gates of the units as sinks of the ungated tree and each gated clock as a tree of its own. The tree builder estimates its wires with the resistance and capacitance of M5 (19 ohm per um) rather than the platform's clock default (51 ohm per um), because the clock nets are routed on M4 to M7, and the default, which lies near the values of M2 and M3, overstates their resistance almost threefold.
+
+The ten SRAM clock pins are taken off the clock net before the tree is built. Left on it, they would form a macro tree of their own, balanced apart from the flops, and the difference between the two latencies would have to be made up by hold buffers on the SRAM inputs or would cost setup on the gain-table read. After the tree is built, each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock pin, driven from the net that feeds the nearest leaf buffer of the register tree. The SRAM is thereby clocked at about the latency of the flops around it, and no leaf carries the 25 fF of an SRAM clock pin on top of its flops.
+
+The tree builder leaves the wire from each clock port to its root buffer on the port, where the outside driver (``BUFx2_ASAP7_75t_R``) cannot carry it. A ``BUFx12f_ASAP7_75t_L`` is therefore inserted at each clock pin once the tree is built.
+
+With the tree in place, ``::clock_tree_built`` is set and the functional constraints are read again, so that the port delays count from the mean arrival at the registers. Every later stage sets the variable before it reads the constraints.
+
+Repair
+------
+
+Timing is repaired in the same session as the tree, and again on the global-route parasitics, at both corners together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells allowed
+     - setting
+   * - electrical repair
+     - LVT and SLVT
+     - slew, capacitance and fanout limits of the libraries
+   * - setup repair
+     - LVT and SLVT
+     - total negative slack to the same share as in placement, utilization up to 80%
+   * - hold repair
+     - RVT buffers only
+     - 10 ps of margin, utilization up to 80%
+
+Hold buffers are RVT because they sit on paths with slack and should not add leakage. The 10 ps margin covers the difference between the estimated parasitics of the repair and the extracted ones of sign-off at the fast corner. The SRAM inputs need 50 ps of hold at every corner, which the flops that drive them do not give without help.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - layers
+   * - signals
+     - M2 to M7
+   * - clocks
+     - M4 to M7
+   * - supply
+     - M1 and M2 rails, straps on M5 to M9, block pins on M9
+
+M8 and M9 carry the supply only. Global routing reduces the capacity of M2 to M7 by 25%, runs up to 100 congestion iterations and writes the congestion report to ``reports/congestion.rpt``. Any overflow stops the stage, after it has written ``5_1_grt-failed.odb`` for inspection, because detailed routing does not converge from an overflowed route.
+
+After global routing, electrical repair, setup repair and hold repair run once more on the routed parasitics, and the changed nets are routed again incrementally. The kit's technology LEF has no antenna rules, so the antenna check finds nothing. It is run anyway, and a repair follows only if it reports a violation.
+
+Detailed routing runs up to 64 iterations. The stage stops, after writing ``5_2_route-failed.odb``, if any router violation or antenna violation remains.
+
+Finishing
+---------
+
+Every row is filled with ``FILLER_ASAP7_75t_L`` and ``FILLERxp5_ASAP7_75t_L``, and the taps stay where the floorplan put them. Decap cells are not used, because their M1 shapes can come too close to wires that are already routed. ``global_connect`` then ties the supply pins of every new cell.
+
+The database, the DEF and the netlist are written before extraction, because extraction drops the router's patches from the database in memory. The netlist leaves out filler and tap cells. OpenRCX extracts the parasitics with the platform's rules into one SPEF, and the stage reads that SPEF once for each corner before it reports timing, since a single read annotates one corner only.
+
+The GDS is streamed by KLayout from the DEF, with the layer map of the platform's technology file and every LEF named by its full path. Each cell stays an instance of its own layout from the kit's GDS. The SRAMs have no layout in the kit and remain empty cells, which sign-off treats as black boxes. A cell other than an SRAM without a layout stops the stream.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``grado_dpd.gds``
+     - layout
+   * - ``grado_dpd.lef``
+     - abstract, with every used layer blocked over the block
+   * - ``grado_dpd.v``
+     - netlist without filler and tap cells
+   * - ``grado_dpd_ss.lib``, ``grado_dpd_ff.lib``
+     - timing models at SS and FF in mode ``func``
+   * - ``grado_dpd.spef``
+     - extracted parasitics
+   * - ``grado_dpd_func.sdc``, ``grado_dpd_shift.sdc``
+     - the constraints of each mode as read on the final layout
+
+Each timing model is written in a session that loads one corner only. With both loaded, the fast model takes the slow clock-to-output delays, which hides hold misses at the chip level. The models are written from a copy of the functional constraints without ``set_driving_cell``, because the model would otherwise count the outside driver of the clock port into every arc (about 25 ps). The clocks are propagated and their source latency is zero.
+
+Clock report
+------------
+
+``clock_report.tcl`` measures the built trees in one session for each mode and corner, on ``4_cts.odb`` with estimated parasitics after the tree stage and on ``6_final.odb`` with the extracted SPEF for ``make clock-report``. It walks each clock from its source port through buffers, inverters, clock gates and muxes to the register and SRAM clock pins, and prints one row per clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``flops``
+     - register clock pins with a timed arrival
+   * - ``untimed``
+     - register clock pins without one
+   * - ``min lat``, ``mean lat``, ``max lat``
+     - insertion delay of the rising edge at the register clock pins
+   * - ``spread``
+     - largest less smallest insertion delay
+   * - ``sram lat``
+     - range of insertion delay at the SRAM clock pins
+   * - ``pins``, ``slew``
+     - pins of the tree and the largest slew among them
+   * - ``limit``
+     - the clock-path slew limit that the constraints set, if any
+
+The per-pin slews and latencies are written to ``reports/clock_DB_MODE_CORNER.tsv``, and the timer's own related-register skew follows the table. The script fails when a pin of a tree has a slew above the limit that the mode's constraints set with ``set_max_transition -clock_path``. When the constraints set no such limit it says so and passes.
+
+In mode ``shift`` the clock gates have their test enable held at 1, and OpenSTA then passes no rising edge through them. The registers behind the gates are counted as untimed in that mode, while the slews along their branches are computed and checked as in ``func``.
