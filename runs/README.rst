@@ -71,12 +71,12 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      -
      - 16,190 (64%)
    * - :doc:`post_drt`
-     - detailed route, stopped in its fourth pass
+     - detailed route, stopped in its fifth pass
      -
      -
      -
      -
-     - 2,756 router markers, not converged
+     - 451 router markers after four passes, still falling
      -
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
