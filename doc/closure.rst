@@ -42,7 +42,7 @@ The stages after detailed placement build the clock trees, route the block and w
 Clock tree
 ----------
 
-``clk`` enters on the west edge and ``hclk`` on the north edge. Each is built as one register tree of ``BUFx12f_ASAP7_75t_L`` buffers, clustered at up to 24 sinks within 40 um, with the clock gates of the units as sinks of the ungated tree and each gated clock as a tree of its own. The tree builder estimates its wires with the resistance and capacitance of M5 (19 ohm per um) rather than the platform's clock default (51 ohm per um), because the clock nets are routed on M4 to M7, and the default, which lies near the values of M2 and M3, overstates their resistance almost threefold.
+``clk`` enters on the west edge and ``hclk`` on the north edge. Each is built as one register tree of ``BUFx12f_ASAP7_75t_L`` buffers, clustered at up to 24 sinks within 40 um, with the clock gates of the units as sinks of the ungated tree and each gated clock as a tree of its own. The trees carry no non-default routing rule. With the builder's default double spacing on their root nets, the 64 gated trees of the capture buffer, whose roots lie close together near the south edge, left spacing markers that detailed routing did not clear. The tree builder estimates its wires with the resistance and capacitance of M5 (19 ohm per um) rather than the platform's clock default (51 ohm per um), because the clock nets are routed on M4 to M7, and the default, which lies near the values of M2 and M3, overstates their resistance almost threefold.
 
 The ten SRAM clock pins are taken off the clock net before the tree is built. Left on it, they would form a macro tree of their own, balanced apart from the flops, and the difference between the two latencies would have to be made up by hold buffers on the SRAM inputs or would cost setup on the gain-table read. After the tree is built, each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock pin, driven from the net that feeds the nearest leaf buffer of the register tree. The SRAM is thereby clocked at about the latency of the flops around it, and no leaf carries the 25 fF of an SRAM clock pin on top of its flops.
 

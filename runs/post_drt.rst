@@ -1,7 +1,7 @@
-post_drt: first detailed route, stopped in its fifth pass
-========================================================
+post_drt: first detailed route, stopped at 20 markers
+=====================================================
 
-Detailed routing of ``5_1_grt.odb`` (the global route of post_grt, 88,961 cells) ran with 6 threads and about 27 GB. The first pass took 33 minutes and each later pass about 25 minutes. The violation count fell quickly once and then slowly:
+Detailed routing of ``5_1_grt.odb`` (the global route of post_grt, 88,961 cells) ran with 6 threads and up to 31 GB. The count fell quickly for five passes and then stopped falling, while each pass took about 28 minutes:
 
 .. code-block:: text
 
@@ -9,19 +9,51 @@ Detailed routing of ``5_1_grt.odb`` (the global route of post_grt, 88,961 cells)
    [INFO DRT-0199]   Number of violations = 4740.
    [INFO DRT-0199]   Number of violations = 3722.
    [INFO DRT-0199]   Number of violations = 451.
+   [INFO DRT-0199]   Number of violations = 62.
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 20.
+   [INFO DRT-0267] cpu time = 00:35:12, elapsed time = 00:28:26, memory = 27151.36 (MB), peak = 31215.19 (MB)
 
-After the fourth pass (the 3rd optimization iteration) the violations were, by kind and layer:
+The marker file of the sixth pass holds two groups.
+
+Five are M4 spacing markers at the east edge of the gain column, one at each joint between two stacked macros (x = 53.474 um):
 
 .. code-block:: text
 
-   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
-   CutSpcTbl            0      0      0      0     16      0      8      0      2      0
-   EOL                  0     12      0      9      0      7      0      1      0      2
-   Metal Spacing       11     18      0     67      0     40      0      6      0      4
-   Short                0     18      3     28      2     14      1      7      0      2
-   eolKeepOut           0     51      0     37      0     51      0     12      0      6
-   Total wire length = 559288 um.
+   violation type: Metal Spacing
+     srcs: inst:u_forward.u_gain_t2_b1.u_macro net:u_forward.u_gain_t2_b0.rdata\[0\]
+     bbox = (53.4740, 46.5600) - (53.5100, 46.6080) on Layer M4
 
-The run was stopped early in its fifth pass, at 451 violations, because the working session ended. No routed database was written, so there is no DRC count, GDS or extraction from it.
+``rd_out[0]`` of a ``fakeram7_64x28`` lies 0.048 um above the macro's lower edge, and the macro below abuts it with an M4 obstruction over its whole area. The technology's spacing table asks 0.072 um between wide and minimum-width M4, so no wire can leave that pin without a marker. The same five markers stayed from the fifth pass to the last in an earlier trial on a partial placement, which ended with exactly those five. They need a gap of at least one M4 track (0.048 um) between the stacked gain macros, which belongs to the floorplan.
 
-The count stalled in the third pass (4,740 to 3,722) and then fell to 451 in the fourth, so the router was converging when it was stopped, at about 25 minutes a pass. M3 spacing and M2 to M4 shorts and end-of-line keep-outs remain. Where the last markers lie (around the gain column's pins, the hold-buffer chains or the macro channels) was not read. The next run lets the router finish, reads the marker map of the routed database if any remain, and then finishes, streams the GDS and runs the whole sign-off.
+The other fifteen lie in two patches near the south edge (x 45 to 57 um and 72 um, y 10 to 14 um), on the root nets of the gated trees of the capture buffer (``clknet_0_u_capture.u_buffer.g_entry[N].entry_clk``), between one another, against leaf nets and against VSS and VDD. The tree builder had put its double-spacing rule on 168 clock nets, among them the root nets of all 64 entry gates, which sit close together.
+
+The run was stopped in its eighth pass, because 20 markers at half an hour a pass would not have cleared within the remaining passes and five of them cannot clear at all. No routed database was written. The trees are now built without the non-default rule (run post_cts2), and the gain-column gap has been passed to the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers
+     - elapsed
+   * - 1
+     - 30,266
+     - 33 min
+   * - 2
+     - 4,740
+     - 43 min
+   * - 3
+     - 3,722
+     - 36 min
+   * - 4
+     - 451
+     - 26 min
+   * - 5
+     - 62
+     - 14 min
+   * - 6
+     - 21
+     - 28 min
+   * - 7
+     - 20
+     - 28 min

@@ -2,12 +2,13 @@ include = "signoff/grado_dpd.limits.toml"
 design = "design.json"
 
 [vars]
+build = "build/flow"
 layout = "6_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$layout.odb"
-gds = "build/flow/$layout.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$layout.odb"
+gds = "$build/$layout.gds"
 
 [[mode]]
 name = "func"

@@ -24,10 +24,12 @@ foreach inst [$block getInsts] {
 }
 puts "sram clock pins taken off the tree: [llength $sram_clocks]"
 
-# register tree
+# the root nets of the 64 gated trees of the capture buffer meet in one small area, where the default
+# double-spacing rule left spacing markers that detailed routing did not clear, so the trees get no rule.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 -repair_clock_nets \
+  -apply_ndr none
 
 # leaf buffers of a tree: those whose output drives flops
 proc leaf_buffers {root} {

@@ -94,7 +94,7 @@ foreach tap {0 1 2} {
     set gain [find_macro fakeram7_64x28 *u_gain_t${tap}_b${bank}*]
     lassign [macro_size $gain] gain_width gain_height
     incr row
-    put_macro $gain $gain_x [expr {$gain_top - $row * $gain_height}] MY
+    put_macro $gain $gain_x [expr {$gain_top - $row * $gain_height - ($row - 1) * $gain_gap}] MY
   }
 }
 

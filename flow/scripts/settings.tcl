@@ -14,6 +14,9 @@ set macro_halo 2.0
 set min_channel 14.0
 set capture_channel 20.0
 set rls_channel 33.0
+# stacked gain macros: their lowest m4 pin lies 0.048 um above the edge, and the macro below carries an m4
+# obstruction over its whole area, so a gap of four m4 tracks lets a wire leave that pin at the spacing rule
+set gain_gap 0.192
 set pin_pitch 0.432
 set pin_layers {west M4 east M4 north M5 south M5}
 set tap_distance 25
