@@ -20,7 +20,8 @@ openroad = openroad -no_init -exit -threads $(NUM_CORES)
 
 rtl = $(sort $(wildcard rtl/*.sv))
 scripts = flow/scripts/settings.tcl flow/scripts/open.tcl
-constraints = $(wildcard flow/constraints/*.sdc)
+# synthesis and every stage read the functional constraints alone
+constraints = flow/constraints/common.sdc flow/constraints/func.sdc
 
 # a stage reruns when the hash of its inputs changes, not their dates
 define stamp

@@ -52,7 +52,7 @@ $(BUILD)/6_gds.hash: $(BUILD)/6_final.hash flow/scripts/gds.py FORCE
 $(BUILD)/6_final.gds: $(BUILD)/6_gds.hash $(BUILD)/6_final.odb
 	$(python) flow/scripts/gds.py $(BUILD)/6_final.def $@ 2>&1 | tee $(BUILD)/logs/6_gds.log
 
-$(BUILD)/7_views.hash: $(BUILD)/6_gds.hash flow/scripts/views.tcl FORCE
+$(BUILD)/7_views.hash: $(BUILD)/6_gds.hash flow/scripts/views.tcl $(wildcard flow/constraints/*.sdc) FORCE
 	$(stamp)
 
 $(VIEWS)/grado_dpd.lef: $(BUILD)/7_views.hash $(BUILD)/6_final.gds
@@ -73,4 +73,4 @@ clock-report: $(BUILD)/6_final.odb
 	$(call clock_report,6_final.odb,shift,fast)
 
 signoff: gds views clock-report
-	signoff run signoff/grado_dpd.toml --out build/signoff/grado_dpd
+	signoff run signoff/grado_dpd.toml -D build=$(BUILD) --out build/signoff/grado_dpd

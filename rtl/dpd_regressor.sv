@@ -343,7 +343,7 @@ module dpd_regressor (
   logic [1:0] read_valid;
   logic [1:0] read_zero;
   logic [1:0] read_path;
-  logic [1:0] read_slot [2];
+  logic [1:0][1:0] read_slot;
 
   always_ff @(posedge gated_clk) begin
     if (rst | abort) begin
@@ -364,7 +364,7 @@ module dpd_regressor (
   end
 
   // operand slots: transmit or weight in [63:32], observation or coupling in [31:0]
-  logic [63:0] slot_word [3];
+  logic [2:0][63:0] slot_word;
   logic [63:0] read_word;
   logic [63:0] path_read_data;
 
@@ -481,11 +481,11 @@ module dpd_regressor (
   end
 
   // operand sources
-  logic [23:0] power_term   [3];
-  logic [23:0] cubic_re     [3];
-  logic [23:0] cubic_im     [3];
-  logic [23:0] quintic_re   [3];
-  logic [23:0] quintic_im   [3];
+  logic [2:0][23:0] power_term;
+  logic [2:0][23:0] cubic_re;
+  logic [2:0][23:0] cubic_im;
+  logic [2:0][23:0] quintic_re;
+  logic [2:0][23:0] quintic_im;
   logic [23:0] source_a_re  [13];
   logic [23:0] source_a_im  [13];
   logic [23:0] source_b_re  [10];
@@ -556,9 +556,9 @@ module dpd_regressor (
   );
 
   // destination tags, aligned with the multiplier stages
-  op_t        tag_op   [3];
-  logic [1:0] tag_slot [3];
-  logic [7:0] tag_addr [4];
+  op_t [2:0]       tag_op;
+  logic [2:0][1:0] tag_slot;
+  logic [3:0][7:0] tag_addr;
 
   always_ff @(posedge gated_clk) begin
     if (rst | abort) begin

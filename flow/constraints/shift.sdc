@@ -6,6 +6,10 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 # every scan flop takes its scan input while shifting
 set_case_analysis 1 [get_ports scan_en]
 
+# the tester holds the compute reset inactive while it shifts, so rst_n, whose path to the synchroniser is
+# bounded to one compute period in service, is no path here
+set_case_analysis 1 [get_ports rst_n]
+
 source [file join [file dirname [info script]] common.sdc]
 
 set compute [at_mean_arrival clk]

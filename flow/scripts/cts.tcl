@@ -117,7 +117,8 @@ report_worst_slack -min
 # setup repair in lvt and slvt
 set max_utilization 80
 set_dont_use *_ASAP7_75t_R
-repair_design -verbose
+set slew_margin 15
+repair_design -verbose -slew_margin $slew_margin
 repair_timing -setup -verbose -repair_tns $setup_repair_tns -max_utilization $max_utilization
 unset_dont_use *_ASAP7_75t_R
 set_dont_use $dont_use_cells

@@ -29,7 +29,11 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 set max_utilization 80
 set_dont_use *_ASAP7_75t_R
-repair_design -verbose
+
+# the extracted wires of the routed block gave up to 7% more slew than the global-route estimate, so
+# repair aims 15% below the library limit
+set slew_margin 15
+repair_design -verbose -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
