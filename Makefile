@@ -114,5 +114,6 @@ include flow/post_place.mk
 netlist-checks: $(BUILD)/6_final.odb
 	python3 tests/netlist/four_state.py $(BUILD)/1_synth.v
 	python3 tests/netlist/scan_shift.py $(BUILD)/6_final.odb
+	$(openroad) flow/scripts/block_report.tcl 2>&1 | tee $(BUILD)/reports/block.rpt
 
 signoff: netlist-checks

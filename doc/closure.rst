@@ -63,7 +63,7 @@ Timing is repaired in the same session as the tree, and again on the global-rout
      - setting
    * - electrical repair
      - LVT and SLVT
-     - slew, capacitance and fanout limits of the libraries
+     - slew 15% below the library limit, capacitance and fanout limits of the libraries
    * - setup repair
      - LVT and SLVT
      - total negative slack to the same share as in placement, utilization up to 80%
@@ -71,7 +71,7 @@ Timing is repaired in the same session as the tree, and again on the global-rout
      - RVT buffers only
      - 10 ps of margin, utilization up to 80%
 
-Hold buffers are RVT because they sit on paths with slack and should not add leakage. The 10 ps margin covers the difference between the estimated parasitics of the repair and the extracted ones of sign-off at the fast corner. The SRAM inputs need 50 ps of hold at every corner, which the flops that drive them do not give without help.
+The slew margin is there because extraction of the routed block gave up to 7% more slew than the global-route estimate on long nets (run post_trial). Hold buffers are RVT because they sit on paths with slack and should not add leakage. The 10 ps margin covers the difference between the estimated parasitics of the repair and the extracted ones of sign-off at the fast corner. The SRAM inputs need 50 ps of hold at every corner, which the flops that drive them do not give without help.
 
 Routing
 -------

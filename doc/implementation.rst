@@ -105,7 +105,7 @@ Port delays count from the mean clock arrival at the registers (``at_mean_arriva
      - 40% of the period
      - 4 ns
 
-There are two kinds of exception, each with its reason beside it. Paths between ``clk`` and ``hclk`` are bounded by ``set_max_delay -ignore_clock_latency`` to one compute period (941 ps) and have no hold check. Only the bridge's held payload, its request and acknowledge, ``irq`` and the registered ``hresetn`` cross, and each arrives at a synchroniser or at a register that a synchronised handshake enables. ``rst_n`` is bounded the same way from its pin to the first stage of its synchroniser.
+There are two kinds of exception, each with its reason beside it. Paths between ``clk`` and ``hclk`` are bounded by ``set_max_delay -ignore_clock_latency`` to one compute period (941 ps) and have no hold check. Only the bridge's held payload, its request and acknowledge, ``irq`` and the registered ``hresetn`` cross, and each arrives at a synchroniser or at a register that a synchronised handshake enables. ``rst_n`` is bounded the same way from its pin to the first stage of its synchroniser. In mode ``shift`` the tester holds ``rst_n`` high, so the shift constraints set it to 1 by case analysis, and the one-period bound, which would otherwise count from a 4 ns input budget, applies in ``func`` alone.
 
 The flow reads ``func.sdc`` and then removes the case analysis on ``scan_en``, so that the scan inputs are timed at the functional period and get their hold repair with the rest. It also cuts the paths that start at ``scan_en``, because sign-off holds the port constant in both modes and never times its edges. Left timed, its 12,583 loads were buffered into a chain that hid every functional path (see the run record place-1).
 

@@ -62,6 +62,8 @@ The budgets below are those the block was closed against. They count from the me
      - shift clock
      - 40% of the 10 ns period
 
+While the chains shift, ``scan_en`` and ``rst_n`` must both be held high. The shift constraints assume this, and no path from ``rst_n`` is timed in that mode.
+
 Power
 -----
 
