@@ -267,6 +267,8 @@ Scan replacement runs after the floorplan, because the core is sized on the netl
 
 With 12,512 flops the compute chains hold 1,552 or 1,553 flops and the fabric chain 91, so a full load takes 15.5 us at the 100 MHz shift clock. No chain mixes clocks. The first stage of every synchroniser is stitched directly ahead of its own second stage, so no chain ends on a first stage, and the only scan input that a first stage drives is that of its own second stage. ``scan_out`` is tied low in the RTL, and the stitching moves each port onto the last QN of its chain and removes the tie.
 
+The first and last flop of each chain are port registers, so sign-off holds their clock arrival within 5% of the period of the mean arrival of all port registers. The west strips begin in the RLS lane, whose gated clock arrives about 80 ps before the sample registers, so every compute chain but one began there. Once the clock tree is built, an end flop more than 15 ps from the mean arrival of the sample-interface registers is therefore replaced by the nearest flop of the same chain that lies within 10 ps of it (``flow/scripts/scan_ends.tcl``). The replacement leaves its place to a direct link between its two neighbours, and only scan inputs are reconnected. Synchroniser stages are never moved.
+
 The Vt plan is set in the stage settings from the start:
 
 - Synthesis maps to LVT only. The RTL's clock gates are RVT.

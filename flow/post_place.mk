@@ -20,7 +20,7 @@ finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/grado_dpd.lef
 
-$(BUILD)/4_cts.hash: $(BUILD)/3_3_place.hash flow/scripts/cts.tcl flow/scripts/clock_report.tcl $(post_scripts) FORCE
+$(BUILD)/4_cts.hash: $(BUILD)/3_3_place.hash flow/scripts/cts.tcl flow/scripts/scan_ends.tcl flow/scripts/clock_report.tcl $(post_scripts) FORCE
 	$(stamp)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash $(BUILD)/3_3_place.odb

@@ -114,6 +114,9 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# scan-chain ends near the mean arrival of the port registers
+source [file join [file dirname [info script]] scan_ends.tcl]
+
 # setup repair in lvt and slvt
 set max_utilization 80
 set_dont_use *_ASAP7_75t_R
