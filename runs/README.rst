@@ -1,7 +1,7 @@
 Grado-DPD runs
 ==============
 
-Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute clock, 28 ps of setup uncertainty and 5% OCV (10% on the macros). Slack is in ps, read with ideal clocks and placement parasitics until the clock tree is built. Overflow is global routing's, so it is blank before routing, and no run has reached DRC yet. Area is the cell area with the macros.
+Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute clock, 28 ps of setup uncertainty and 5% OCV (10% on the macros). Slack is in ps, read with ideal clocks and placement parasitics until the clock tree is built. Overflow is global routing's, so it is blank before routing. DRC counts the router's markers, and the deck's markers where a sign-off run read the GDS. From post_trial on, slack is sign-off's, on extracted parasitics. Area is the cell area with the macros.
 
 .. list-table::
    :header-rows: 1
@@ -71,13 +71,37 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      -
      - 16,190 (64%)
    * - :doc:`post_drt`
-     - detailed route, stopped in its fifth pass
+     - detailed route, stopped in its eighth pass
      -
      -
      -
      -
-     - 451 router markers after four passes, still falling
+     - 20 router markers, no longer falling
      -
+   * - :doc:`post_cts2`
+     - global route, trees without the non-default rule, on place-3
+     - +0.7
+     - 0
+     - -0.7 at FF, estimated
+     - 0
+     -
+     - 16,111 (63%)
+   * - :doc:`post_drt2`
+     - detailed route
+     -
+     -
+     -
+     -
+     - 5 router markers, at the gain-column joints
+     -
+   * - :doc:`post_trial`
+     - whole sign-off run on post_drt2, finished by hand
+     - +13.0 (func)
+     - 0 (func)
+     - +2.9 at FF
+     - 0
+     - 5 router markers, 0 deck markers judged
+     - 16,020 (63.3%)
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
