@@ -108,6 +108,7 @@ ci:
 	signoff run signoff/grado_dpd.toml --early $(BUILD)/3_2_stitch.odb --out build/signoff/ci-early
 
 include flow/post_place.mk
+include flow/eco.mk
 
 # the project's own checks beside the sign-off run
 .PHONY: netlist-checks

@@ -6,7 +6,7 @@ Two gate-level simulations of ``grado_dpd`` cover what the sign-off command does
 Cell models
 -----------
 
-The kit holds Verilog models of its RVT cells only. The checks read them where they lie and write renamed copies for the LVT and SLVT cells into ``build/netcheck/cells``, because the three flavours differ only in timing. Every model has zero delay.
+The kit holds Verilog models of its RVT cells only. The checks read them where they lie and write renamed copies for the LVT and SLVT cells into ``build/netcheck/cells``, because the three flavours differ only in timing. The copies of the sequential models give every flop output a clock-to-output delay of 10 ps, and every other model has zero delay.
 
 The sequential cells are built from user-defined primitives whose first input is a timing-check notifier. Icarus does not run the timing checks, so the notifier never changes and a violation never makes a flop unknown. The delayed copies of clock and data that the checks would drive are connected straight to the pins, which Icarus does by itself. Icarus reports that it does not support ``ifnone`` with an edge-sensitive path in the model of ``DFFASRHQNx1``, once for each flavour. The design has no such cell and the path delays are not used, so the message is harmless.
 
@@ -160,4 +160,4 @@ The scan faults are made in the same way from the Verilog that the scan check wr
 Limits
 ------
 
-Both simulations have zero delay and no timing checks, so they show function only. A stitched netlist with a built clock tree could show false races between flops whose clocks pass through different numbers of buffers, which is why the scan check is run on the netlist before clock tree synthesis. The synchroniser first stages are recognised by name only, and the rule that no chain ends on one was never seen to fail, because no broken netlist was made for it. The four-state simulation exercises reset and three register reads, not traffic on the sample ports.
+Both simulations have no timing checks, so they show function only. With zero-delay flops, a netlist with a built clock tree shows false races between flops whose clocks pass through different numbers of buffers and clock gates. On the routed block of run block-1, whose chain ends had been moved after the tree, the shift simulation showed chains 1, 3, 4 and 6 between 3 and 22 cycles short, although the traced chains were whole. The 10 ps clock-to-output delay removes those races, and the same netlist then passed. The hold timing of the scan links is sign-off's, in mode ``shift``. The synchroniser first stages are recognised by name only, and the rule that no chain ends on one was never seen to fail, because no broken netlist was made for it. The four-state simulation exercises reset and three register reads, not traffic on the sample ports.

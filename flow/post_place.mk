@@ -72,5 +72,9 @@ clock-report: $(BUILD)/6_final.odb
 	$(call clock_report,6_final.odb,shift,slow)
 	$(call clock_report,6_final.odb,shift,fast)
 
-signoff: gds views clock-report
-	signoff run signoff/grado_dpd.toml -D build=$(BUILD) --out build/signoff/grado_dpd
+# the closed block and its leakage-recovery eco are judged side by side, and either verdict fails the target
+signoff: gds views clock-report eco
+	signoff run signoff/grado_dpd.toml -D build=$(BUILD) --out build/signoff/grado_dpd > $(BUILD)/logs/signoff.log 2>&1 & first=$$!; \
+	signoff run signoff/grado_dpd_vt.toml -D build=$(BUILD) --out build/signoff/grado_dpd_vt > $(BUILD)/logs/signoff_vt.log 2>&1 & second=$$!; \
+	wait $$first; block=$$?; wait $$second; recovered=$$?; cat $(BUILD)/logs/signoff.log $(BUILD)/logs/signoff_vt.log; \
+	  test $$block -eq 0 -a $$recovered -eq 0

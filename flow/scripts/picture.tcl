@@ -15,7 +15,9 @@ foreach blockage [$block getBlockages] {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
     set kind tap

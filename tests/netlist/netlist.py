@@ -19,20 +19,26 @@ FLAVOURS = ["R", "L", "SL"]
 
 
 def cell_models():
-    """The kit ships models of the RVT cells only, so LVT and SLVT twins are renamed copies in the build folder."""
+    """The kit ships models of the RVT cells only, so LVT and SLVT twins are renamed copies in the build folder.
+
+    The kit's flops switch their outputs with no delay. Behind a clock tree the edge reaches a flop on a deeper
+    branch some delta cycles later, so data launched by a flop on a shallower branch would race through it. The
+    copies give every flop output a clock-to-output delay of 10 ps, as any real flop has.
+    """
     directory = os.path.join(BUILD, "cells")
     os.makedirs(directory, exist_ok=True)
     files = []
     for flavour in FLAVOURS:
         for name in KIT_MODELS:
             source = os.path.join(STDCELL, name)
-            if flavour == "R":
+            with open(source) as handle:
+                text = handle.read()
+            if "_SEQ_" not in name and flavour == "R":
                 files.append(source)
                 continue
             target = os.path.join(directory, name.replace(".v", "_%s.v" % flavour))
-            with open(source) as handle:
-                text = handle.read()
             text = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + flavour, text)
+            text = re.sub(r"\bbuf \((QN?), int_fwire_IQN?\);", lambda m: m.group(0).replace("buf (", "buf #0.01 ("), text)
             with open(target, "w") as handle:
                 handle.write(text)
             files.append(target)
