@@ -26,6 +26,8 @@ Clocks and modes
 
 The two clocks are asynchronous. In service the transmit stream runs at 983.04 MS/s, so about one ``clk`` cycle in 13 has ``tx_valid`` low. Mode ``func`` has ``scan_en`` at 0 and mode ``shift`` has it at 1. Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes.
 
+Each clock is built as one register tree to these targets at the slow corner, in both modes. Every clock pin has a slew of at most 60 ps at the typical corner. Every port register, the first and last flop of each scan chain included, is clocked within 5% of the period of the mean arrival of the port registers of its clock (47 ps for ``clk``). No tree pin has a slew above the library limit of 320 ps. Insertion delay and the spread of arrival over all registers have no limit, and the project's clock report gives both for each clock, mode and corner. The constraints set no clock-path slew limit of their own.
+
 Every register has a synchronous reset or none. The compute reset ``rst`` comes from ``rst_n`` through the synchroniser ``dpd_sync`` and one distribution stage. The ``clk`` half of the bridge is reset by a synchronised copy of ``hresetn``, so that it always closes an open handshake. Each clock gate (``dpd_clock_gate``, the kit's ICG with its test enable on ``scan_en``) has its enable ORed with the reset of its domain, so gated registers see the reset. The reset lengths and dead times are given in the interface manual.
 
 Number formats
@@ -299,3 +301,8 @@ The tap count is 3. The plan allowed 2 or 3 after a trial synthesis, but the ten
      - 11,931 um2
 
 The count lies within the limit of 100,000 placed cells, but well above the estimate. Most of the difference is in the arithmetic that the estimate sized too small: the RLS lane's four 30x30 products and its coefficient store, the reciprocal unit's own multipliers, and the regressor unit's 24x24 complex multiplier, which keeps full width because narrower operands lose up to 8 least significant bits of the fifth-order regressors. The core follows the synthesised area at 56% utilization, so it is larger than the planned 167 x 84 um, and the floorplan in the implementation manual is derived from it.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit c9cf58d, whose last change packed the regressor's register arrays so that the final netlist and the RTL name every register alike (run post_trial). The die that 56% utilization gives at the floorplan is 229.554 x 117.180 um (26,899 um2), with a core of 25,420 um2. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.

@@ -102,9 +102,25 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0
      - 5 router markers, 0 deck markers judged
      - 16,020 (63.3%)
+   * - :doc:`vt_trial`
+     - leakage-recovery ECO on the post_trial route
+     - +13.2 (func)
+     - 0 (func)
+     - +2.9 at FF
+     -
+     - 5 router markers, from post_drt2
+     - unchanged
+   * - :doc:`block-1`
+     - frozen RTL to GDS, whole sign-off runs, ECO
+     - +15.2 (func)
+     - 0
+     - +3.1 at FF
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 16,120 (63.4%)
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
-The layout of place-3 after detailed placement (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red):
+The layout of block-1 after routing, without its fill (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red):
 
-.. image:: place-3.png
+.. image:: block-1.png

@@ -116,6 +116,7 @@ report_worst_slack -min
 
 # scan-chain ends near the mean arrival of the port registers
 source [file join [file dirname [info script]] scan_ends.tcl]
+estimate_parasitics -placement
 
 # setup repair in lvt and slvt
 set max_utilization 80

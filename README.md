@@ -2,13 +2,13 @@
 
 Grado-DPD is the digital predistorter of one transmit chain of a radio-unit SoC. It linearizes the 64 power amplifiers of an analog subarray with a memory polynomial of orders 1, 3 and 5 over three taps, and adapts the polynomial by recursive least squares from one far-field probe. It is hardened as one flat ASAP7 block, `grado_dpd`, with ten SRAM macros, at 941 ps at the SS corner.
 
-![grado_dpd after placement](runs/place-3.png)
+![grado_dpd after routing](runs/block-1.png)
 
-The picture shows the placed block (run place-3): the capture memory in the south-west corner, the column of six gain tables east of it, the path table on the south edge, and the snapshot and matrix memories on the north edge.
+The picture shows the routed block without its fill (run block-1): the capture memory in the south-west corner, the column of six gain tables east of it, the path table on the south edge, and the snapshot and matrix memories on the north edge.
 
 ## Status
 
-The block is **not signed off**: only a SIGNOFF PASS of the whole `signoff` run counts, and no whole run on a routed layout exists yet. The RTL and its testbench are complete at full size, the flow reaches detailed placement with setup met, and the clock tree and global route are built on an earlier placement, whose synthesis predates the last edit of the RLS engine's sequencing (`rtl/dpd_rls_control.sv`) and the scan-enable change of place-3. Detailed routing, the GDS, the hand-off views, the static IR drop and the leakage-recovery ECO are open. The figures below come from commit 87ff666 (RTL as of a77e85b), in the runs named.
+The block is **not signed off**: only a SIGNOFF PASS of the whole `signoff` run counts. The RTL is frozen (commit c9cf58d), and the whole flow runs from synthesis to GDS with no routing marker. The whole sign-off run of the closed block passes 27 checks and fails one, rtl, whose comparison of the final netlist with the RTL leaves 1,033 registers of the regressor's multiplier cone unmatched, although equivalence with the synthesized netlist is proved and the bench passes on the final netlist. The run of the leakage-recovery ECO fails the same check, and has no recorded figures yet. The figures below come from commit 02be2e6 (flow) and fde7658 (ECO and netlist checks), in the runs named, and every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -18,16 +18,19 @@ The block is **not signed off**: only a SIGNOFF PASS of the whole `signoff` run 
 | bench runs against the model | all pass | 12 of 12 | bench |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | passes | signoff coverage |
-| setup at SS, `clk` 941 ps, 28 ps uncertainty, 5% OCV | no violation | +0.1 ps after detailed placement, ideal clocks | place-3 |
-| setup at SS after the clock tree | no violation | -0.1 ps on one endpoint, estimated parasitics | post_grt |
-| hold at FF, 8 ps uncertainty | no violation | +9.1 ps, estimated parasitics | post_grt |
-| starting utilization | 56% | 56% at the floorplan, 60% after placement, 64% after global route | place-3, post_grt |
-| routing | signals on M1 to M7 | M2 to M7, no overflow after global route | post_grt |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | recovery not run; after global route LVT 89.6%, RVT 9.6%, SLVT 0.9% | post_grt |
-| static IR drop | at most 3% per rail | not measured | |
-| cells | at most 100,000 | 88,961 after global route | post_grt |
+| setup at SS, `clk` 941 ps, 28 ps uncertainty, 5% OCV | no violation | +15.2 ps func, +586 ps shift; +16.1 ps after the ECO | block-1, sign-off |
+| hold at FF, 8 ps uncertainty | no violation | +3.1 ps; +4.6 ps after the ECO | block-1, sign-off |
+| port-register skew, clock-pin slew | 47 ps, 60 ps at TT | 31.3 ps, 49.0 ps | block-1, sign-off |
+| DRC and LVS | clean | 0 markers judged (40,533 in rules that stock blocks break), LVS trace passes | block-1, sign-off |
+| static IR drop | at most 3% per rail | 2.79% (estimate) | block-1, sign-off |
+| power | reported | 76.6 mW, 76.1 mW after the ECO (estimate) | block-1, sign-off |
+| starting utilization | 56% | 56% at the floorplan, 63.4% routed | block-1 |
+| routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, no marker after detailed routing | block-1 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | RVT 53.3%, SLVT 0.8%, LVT 45.9% | block-1 |
+| TT leakage | reported before and after | 1,398.7 and 1,368.8 uW, of which SRAMs 1,289 uW (estimate) | block-1 |
+| cells | at most 100,000 | 88,639 routed, without taps and fill | block-1 |
 
-The SRAM macros have a typical timing view only, so every timing figure that passes through them is an estimate. Each open sign-off item stands in `signoff/pending` with its reason. The cell area is 2.2 times the plan's estimate, as the specification's Size section explains.
+Each open item stands in `signoff/pending` with its figure and reason. The cell area is 2.2 times the plan's estimate, as the specification's Size section explains.
 
 ## Building
 
@@ -37,7 +40,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 |---|---|
 | `make ci` | the test command: the sign-off tool's lock, design, bench, coverage and mutant checks, the model tests, the flow through scan stitching, the plan check and the early sign-off run |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
-| `make signoff` | every stage to GDS and the hand-off views, then the whole sign-off run and the project's own netlist checks |
+| `make signoff` | every stage to GDS and the hand-off views, the leakage-recovery ECO, then the whole sign-off runs of the block and of the ECO and the project's own netlist checks and block report |
 
 Build output goes to `build/`.
 
