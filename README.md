@@ -8,7 +8,7 @@ The picture shows the routed block without its fill (run block-1): the capture m
 
 ## Status
 
-The block is **not signed off**: only a SIGNOFF PASS of the whole `signoff` run counts. The RTL is frozen (commit c9cf58d), and the whole flow runs from synthesis to GDS with no routing marker. The whole sign-off run of the closed block passes 27 checks and fails one, rtl, whose comparison of the final netlist with the RTL leaves 1,033 registers of the regressor's multiplier cone unmatched, although equivalence with the synthesized netlist is proved and the bench passes on the final netlist. The run of the leakage-recovery ECO fails the same check, and has no recorded figures yet. The figures below come from commit 02be2e6 (flow) and fde7658 (ECO and netlist checks), in the runs named, and every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
+The block is **not signed off**: only a SIGNOFF PASS of the whole `signoff` run counts. The RTL is frozen (commit c9cf58d), and the whole flow runs from synthesis to GDS with no routing marker. The whole sign-off run of the closed block passes 27 checks and fails one, rtl, whose comparison of the final netlist with the RTL leaves 1,033 registers of the regressor's multiplier cone unmatched, although equivalence with the synthesized netlist is proved and the bench passes on the final netlist. The run of the leakage-recovery ECO fails the same check, and has no recorded figures yet. The figures below come from the files of commit 24fc175, in the runs named, and every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
