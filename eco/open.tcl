@@ -163,3 +163,21 @@ proc driving_cells {pin_names} {
   }
   return [lsort -unique $cells]
 }
+
+# swapped cells that drive a pin newly over a limit or lie on a failing path, or beside it
+proc swap_culprits {violators failing path_delay swapped} {
+  set culprits {}
+  foreach cell [driving_cells $violators] {
+    if {[dict exists $swapped $cell]} {
+      lappend culprits $cell
+    }
+  }
+  foreach name $failing {
+    foreach cell [path_cells $name $path_delay 1] {
+      if {[dict exists $swapped $cell]} {
+        lappend culprits $cell
+      }
+    }
+  }
+  return $culprits
+}

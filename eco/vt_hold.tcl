@@ -34,19 +34,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   puts [format "pass %d: hold wns %.2f ps, tns %.2f ps, %d endpoints below their floor, %d pins newly or further over a limit" \
     $pass [worst_slack $after] [negative_total $after] [llength $failing] [llength $new_violators]]
   if {![llength $failing] && ![llength $new_violators]} break
-  set culprits {}
-  foreach cell [driving_cells $new_violators] {
-    if {[dict exists $swapped $cell]} {
-      lappend culprits $cell
-    }
-  }
-  foreach name $failing {
-    foreach cell [path_cells $name min 1] {
-      if {[dict exists $swapped $cell]} {
-        lappend culprits $cell
-      }
-    }
-  }
+  set culprits [swap_culprits $new_violators $failing min $swapped]
   if {![llength $culprits]} {
     error "[llength $failing] endpoints and [llength $new_violators] limit pins are worse with no swapped cell near them"
   }

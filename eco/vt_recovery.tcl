@@ -112,19 +112,7 @@ foreach threshold {400 320 260 210 170 140 115 95 80 70 60} {
     puts "  pass $pass: [llength $failing] endpoints below their floor, [llength $new_violators] pins newly or further over a slew or capacitance limit"
     if {![llength $failing] && ![llength $new_violators]} break
 
-    set culprits {}
-    foreach cell [driving_cells $new_violators] {
-      if {[dict exists $batch $cell]} {
-        lappend culprits $cell
-      }
-    }
-    foreach name $failing {
-      foreach cell [path_cells $name max 1] {
-        if {[dict exists $batch $cell]} {
-          lappend culprits $cell
-        }
-      }
-    }
+    set culprits [swap_culprits $new_violators $failing max $batch]
     # a failure that no batch cell explains takes back the whole batch
     if {![llength $culprits] || $pass == 10} {
       puts "  pass $pass: no batch cell explains the failures, so the whole batch goes back"

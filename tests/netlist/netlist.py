@@ -31,14 +31,14 @@ def cell_models():
     for flavour in FLAVOURS:
         for name in KIT_MODELS:
             source = os.path.join(STDCELL, name)
-            with open(source) as handle:
-                text = handle.read()
             if "_SEQ_" not in name and flavour == "R":
                 files.append(source)
                 continue
             target = os.path.join(directory, name.replace(".v", "_%s.v" % flavour))
+            with open(source) as handle:
+                text = handle.read()
             text = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + flavour, text)
-            text = re.sub(r"\bbuf \((QN?), int_fwire_IQN?\);", lambda m: m.group(0).replace("buf (", "buf #0.01 ("), text)
+            text = re.sub(r"\bbuf \((QN?, int_fwire_IQN?)\);", r"buf #0.01 (\1);", text)
             with open(target, "w") as handle:
                 handle.write(text)
             files.append(target)

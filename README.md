@@ -16,8 +16,8 @@ The block is **not signed off**: only a SIGNOFF PASS of the whole `signoff` run 
 | forward latency | at most 10 cycles, fixed | 8 | bench `+test=workload` |
 | rank-one update | at most 256 cycles | 235 | bench `+test=workload` |
 | bench runs against the model | all pass | 12 of 12 | bench |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff mutants |
-| coverage | 90% of lines and branches | passes | signoff coverage |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | block-1, sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches | block-1, sign-off |
 | setup at SS, `clk` 941 ps, 28 ps uncertainty, 5% OCV | no violation | +15.2 ps func, +586 ps shift; +16.1 ps after the ECO | block-1, sign-off |
 | hold at FF, 8 ps uncertainty | no violation | +3.1 ps; +4.6 ps after the ECO | block-1, sign-off |
 | port-register skew, clock-pin slew | 47 ps, 60 ps at TT | 31.3 ps, 49.0 ps | block-1, sign-off |
