@@ -6,18 +6,7 @@ file mkdir $eco_dir
 # one corner a session, because with several loaded OpenSTA mixes their clock latencies
 set tag [dict get {slow SS fast FF typical TT} $corner]
 define_corners $corner
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
-    lassign [split $group _] family date
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_${date}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-}
-
-# the srams have one typical view, which stands in at every corner
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_corner_liberty $tag
 
 read_db $database
 set block [ord::get_db_block]
@@ -33,6 +22,10 @@ if {[info exists spef]} {
 set setup_guard 50.0
 set hold_guard 10.0
 set epsilon 0.1
+# the setup session keeps endpoints 1 ps above the setup guard, because the hold session puts some swaps back,
+# and an lvt input loads its driver otherwise than an rvt one: on block-1 that took one endpoint from 80.8 ps
+# to 49.7 ps, under the guard, in the fresh check at the slow corner, which stays at the guard
+set setup_headroom 1.0
 
 # slack at every endpoint, by name. Unconstrained endpoints are left out.
 proc endpoint_slacks {property} {

@@ -107,7 +107,7 @@ foreach threshold {400 320 260 210 170 140 115 95 80 70 60} {
   set reverted 0
   for {set pass 1} {$pass <= 10} {incr pass} {
     set after [endpoint_slacks slack_max]
-    set failing [failing_endpoints $before $after $setup_guard]
+    set failing [failing_endpoints $before $after [expr {$setup_guard + $setup_headroom}]]
     set new_violators [worse_violators $start_violators [limit_violators $eco_dir/limits.rpt]]
     puts "  pass $pass: [llength $failing] endpoints below their floor, [llength $new_violators] pins newly or further over a slew or capacitance limit"
     if {![llength $failing] && ![llength $new_violators]} break
@@ -141,7 +141,7 @@ dict for {name candidate} $swapped {
 }
 close $out
 
-set failing [failing_endpoints $before $after $setup_guard]
+set failing [failing_endpoints $before $after [expr {$setup_guard + $setup_headroom}]]
 set worse [worse_violators $start_violators [limit_violators $eco_dir/limits.rpt]]
 puts [format "end: setup wns %.2f ps, tns %.2f ps, %d endpoints below their floor, %d slew and %d capacitance violations" \
   [worst_slack $after] [negative_total $after] [llength $failing] \

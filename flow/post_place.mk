@@ -72,9 +72,14 @@ clock-report: $(BUILD)/6_final.odb
 	$(call clock_report,6_final.odb,shift,slow)
 	$(call clock_report,6_final.odb,shift,fast)
 
-# the closed block and its leakage-recovery eco are judged side by side, and either verdict fails the target
+# the closed block and its leakage-recovery eco are judged one after the other, since with --record both
+# runs write runs/signoff.csv. Either verdict fails the target, once both have run. SIGNOFF_ARGS=--record
+# renews the run table.
+SIGNOFF_ARGS ?=
 signoff: gds views clock-report eco
-	signoff run signoff/grado_dpd.toml -D build=$(BUILD) --out build/signoff/grado_dpd > $(BUILD)/logs/signoff.log 2>&1 & first=$$!; \
-	signoff run signoff/grado_dpd_vt.toml -D build=$(BUILD) --out build/signoff/grado_dpd_vt > $(BUILD)/logs/signoff_vt.log 2>&1 & second=$$!; \
-	wait $$first; block=$$?; wait $$second; recovered=$$?; cat $(BUILD)/logs/signoff.log $(BUILD)/logs/signoff_vt.log; \
-	  test $$block -eq 0 -a $$recovered -eq 0
+	signoff run signoff/grado_dpd.toml -D build=$(BUILD) --out build/signoff/grado_dpd $(SIGNOFF_ARGS) \
+	  > $(BUILD)/logs/signoff.log 2>&1 && block=0 || block=$$?; \
+	signoff run signoff/grado_dpd_vt.toml -D build=$(BUILD) --out build/signoff/grado_dpd_vt $(SIGNOFF_ARGS) \
+	  > $(BUILD)/logs/signoff_vt.log 2>&1 && recovered=0 || recovered=$$?; \
+	cat $(BUILD)/logs/signoff.log $(BUILD)/logs/signoff_vt.log; \
+	test $$block -eq 0 -a $$recovered -eq 0

@@ -4,18 +4,8 @@ set_thread_count $::env(NUM_CORES)
 
 # libraries by corner
 define_corners slow fast
-foreach flavour {LVT RVT SLVT} {
-  foreach {corner tag} {slow SS fast FF} {
-    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
-      lassign [split $group _] family date
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_${date}.lib.gz
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-  }
-}
-foreach macro $macro_masters {
-  read_liberty -corner slow $platform/lib/NLDM/$macro.lib
-  read_liberty -corner fast $platform/lib/NLDM/$macro.lib
+foreach {corner tag} {slow SS fast FF} {
+  read_corner_liberty $tag -corner $corner
 }
 
 # design

@@ -2,6 +2,22 @@ set design grado_dpd
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram7_64x28 fakeram7_128x64 fakeram_256x64}
 
+# the cell Liberty of one corner (SS, FF or TT), every flavour, and the macros' one typical view, which stands
+# in at every corner. Extra arguments go to read_liberty (-corner NAME). The caller has sourced this file.
+proc read_corner_liberty {tag args} {
+  upvar 1 platform platform macro_masters macro_masters
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $group _] family date
+      read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_${date}.lib.gz
+    }
+    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$args $platform/lib/NLDM/$macro.lib
+  }
+}
+
 # cells that no stage uses: the platform's congestion list, DFFHQx4 (no scan twin), latches and
 # negative-edge or reset flops (no scan twin either), and the clock gates with a fixed duty cycle
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICGx*DC_*}

@@ -6,16 +6,7 @@ file mkdir $views
 
 # with several corners loaded, every timing view would take the slow clock-to-output, so a session reads one.
 set tag [dict get {slow SS fast FF} $corner]
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
-    lassign [split $group _] family date
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_${date}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_corner_liberty $tag
 read_db $build/6_final.odb
 read_spef $build/6_final.spef
 set ::clock_tree_built 1
