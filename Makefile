@@ -43,7 +43,7 @@ floorplan: $(BUILD)/2_3_pdn.odb
 place: $(BUILD)/3_3_place.odb
 
 $(BUILD)/1_synth.hash: stamp_settings = $(synth_dont_use)
-$(BUILD)/1_synth.hash: flow/config.mk $(constraints) $(rtl) FORCE
+$(BUILD)/1_synth.hash: flow/config.mk flow/scripts/synth_keep.tcl $(constraints) $(rtl) FORCE
 	$(stamp)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash

@@ -154,3 +154,33 @@ Clock report
 The per-pin slews and latencies are written to ``reports/clock_DB_MODE_CORNER.tsv``, and the timer's own related-register skew follows the table. The script fails when a pin of a tree has a slew above the limit that the mode's constraints set with ``set_max_transition -clock_path``. When the constraints set no such limit it says so and passes.
 
 In mode ``shift`` the clock gates have their test enable held at 1, and OpenSTA then passes no rising edge through them. The registers behind the gates are counted as untimed in that mode, while the slews along their branches are computed and checked as in ``func``.
+
+Leakage-recovery ECO
+--------------------
+
+``make eco`` brings the closed block to the specification's Vt mix by swapping logic cells from LVT or SLVT to their RVT twins on the routed database. Each session loads one corner, because with several corners loaded OpenSTA mixes their clock latencies. The scripts are in ``eco/`` and the rules in ``flow/eco.mk``; the results go to ``eco/`` in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - corner
+     - work
+   * - ``vt_recovery.tcl``
+     - SS
+     - swaps cells in batches, from the cells with most setup slack down (400 ps to 60 ps), and puts back the batch's cells on the worst path of each endpoint that falls below its floor or beside it; writes ``swaps_slow.tsv``
+   * - ``vt_hold.tcl``
+     - FF
+     - applies those swaps and puts back those on the worst path of each endpoint that loses hold below its floor; writes ``6_final.odb``, ``.def``, ``.v`` and a copy of the SPEF
+   * - ``vt_timing.tcl``
+     - SS, then FF
+     - a fresh session on the ECO database against the endpoint slacks of the closed one; writes ``timing.rpt``
+   * - ``leakage.tcl``
+     - TT
+     - leakage by flavour before and after, and the Vt mix against the specification's targets; writes ``leakage.rpt``
+
+Only logic cells whose RVT twin has the same size, pin shapes and routing obstructions are candidates, so no wire changes and the SPEF of the closed block stays valid. Registers, clock-tree cells and every cell on a clock net keep their masters, because the RVT clock pin loads the tree otherwise and would move clock arrivals. A pin that comes newly or further over a slew or capacitance limit also sends its driving swaps back.
+
+An endpoint that starts above its guard (50 ps of setup, 10 ps of hold) may lose slack down to the guard, and one below it may lose no more than 0.1 ps, so neither the worst slack nor the total negative slack can fall. The setup session holds endpoints 1 ps above the setup guard, because the hold session puts some swaps back and an LVT input loads its driver otherwise than an RVT one: on block-1 one endpoint fell from 80.8 ps to 49.7 ps in the fresh check at SS without that headroom. ``vt_timing.tcl`` keeps the guard itself, and any endpoint below its floor, any timed endpoint lost, any pin newly over a limit, or a lower worst or total slack fails the stage. The second ``leakage.tcl`` session fails where the Vt mix misses the specification's targets.
+
+The leakage of the SRAMs comes from their typical-only view, so every leakage figure that includes them is an estimate. ``signoff/grado_dpd_vt.toml`` judges the ECO database as a configuration of its own, with ``[frozen]`` against the closed block's netlist and wires.

@@ -41,6 +41,16 @@ Grado-DPD implementation
 
 Build output is written under ``build/flow``. The stages use 8 threads, so that a run repeats exactly. ``make place`` runs everything up to detailed placement, and ``make ci`` runs the landing checks (see Continuous integration).
 
+Synthesis
+---------
+
+Synthesis is the stock ORFS Yosys script, with the SystemVerilog read by the slang front end and the design flattened. It maps at the SS corner with LVT cells only, with ABC mapping the adders (the stock adder map of full and half adders was too slow at 941 ps) and without the generic ABC pass (``SYNTH_ARGS = -noabc``). The cells that no later stage may use are given on make's command line, since the platform overwrites its own list: DFFHQx4 (no scan twin), the scan flops and clock gates (added or instantiated by the project), and the RVT and SLVT cells, which the later stages bring in.
+
+Two settings keep the registers of the netlist those of the RTL, so that sign-off's comparison of the final netlist with the RTL (check ``rtl``) can pair them:
+
+- ``-nordff``: Yosys would otherwise merge the registers ahead of four constant tables that it turns into ROMs (the forgetting factor's table and the reciprocal seed's among them) into the ROMs' read ports, and map them as registers behind the tables. On the whole sign-off run of block-1 the comparison then found no partner for those registers, and 1,033 registers in their cone and 66 macro inputs failed.
+- ``flow/scripts/synth_keep.tcl``, sourced as ``SYNTH_CANONICALIZE_TCL`` on the elaborated design, marks 21 registers ``keep`` (38 flip-flop cells of the elaborated design, one for each array element), so that synthesis neither merges them into registers that take the same next state nor drops their constant bits. In the regressor multiplier, for example, the odd bits of two operand registers equal the sign bits of the Booth digits registered beside them. With ``-nordff`` alone the comparison on the placed database of block-2 still failed 507 registers, all in the cones of these arrays, and with the hook it passed on a trial floorplan (run block-3). The hook stops synthesis if a name matches no flip-flop. In that trial it added 34 flops and 353 cells to the synthesized netlist.
+
 Constraints
 -----------
 

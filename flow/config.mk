@@ -16,7 +16,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # the stock adder map (FAx1, HAxp5) is too slow at 941 ps, so abc maps the adders
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# -nordff: otherwise Yosys merges the registers ahead of constant tables that it turns into ROMs (four here,
+# the forgetting factor's and the reciprocal seed's among them) into the ROMs' read ports, and maps them as
+# registers behind the tables. The comparison of the final netlist with the RTL then found no partner for
+# them, and 1,033 registers in their cone differed (sign-off run of block-1, check rtl).
+export SYNTH_ARGS = -noabc -nordff
+# registers that synthesis must neither merge nor trim, for the same comparison (see the hook)
+export SYNTH_CANONICALIZE_TCL = $(flow_dir)/scripts/synth_keep.tcl
 
 macros = fakeram7_64x28 fakeram7_128x64 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach macro,$(macros),$(PLATFORM_DIR)/lef/$(macro).lef)
