@@ -118,6 +118,14 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0
      - 0 router markers, 0 deck markers judged
      - 16,120 (63.4%)
+   * - :doc:`block-2`
+     - detailed route, stopped; rtl check on its placed database
+     - -0.3, estimated
+     - -0.3, estimated
+     - +3.3 at FF, estimated
+     - 0
+     -
+     - 15,996 (63%)
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
