@@ -292,7 +292,7 @@ Every placement stage prints the Vt mix. The leakage-recovery ECO later brings t
 Placement
 ---------
 
-Global placement removes the synthesis buffers and runs timing-driven and routability-driven at a target density of 0.65. After stitching, detailed placement buffers the ports, repairs slew, capacitance and fanout, repairs setup on the worst 10% of the failing endpoints, legalizes and runs ``check_placement``.
+Global placement removes the synthesis buffers and runs timing-driven and routability-driven at a target density of 0.64. At 0.65 the netlist of block-3 was spread badly: the capture unit's flops stood 39 um apart (one standard deviation) in y instead of 9, the placer found 73 long wires, and the worst slack was -1,065 ps after global placement and -478 ps after detailed placement. At 0.64 the same netlist ended global placement at -58 ps and detailed placement at -2.8 ps, against -118 and -107 ps after global placement for the netlists of block-1 and block-2 at 0.65. Global placement gave the same result with 5, 8 and 10 threads. A global placement that ends below -300 ps of worst slack has diverged: the stage then writes ``3_1_global-diverged.odb`` and stops the flow. After stitching, detailed placement buffers the ports, repairs slew, capacitance and fanout, repairs setup on the worst 10% of the failing endpoints, legalizes and runs ``check_placement``.
 
 Continuous integration
 ----------------------

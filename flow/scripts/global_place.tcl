@@ -10,6 +10,11 @@ global_placement -timing_driven -routability_driven -density $place_density -for
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+if {$wns < $place_diverged_wns} {
+  write_db $build/3_1_global-diverged.odb
+  error [format "global placement diverged: worst slack %.1f ps, below %.1f ps" $wns $place_diverged_wns]
+}
 source [file join [file dirname [info script]] vt_mix.tcl]
 
 write_db $build/3_1_global.odb

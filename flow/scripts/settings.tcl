@@ -45,7 +45,12 @@ set compute_chains 8
 set supply_pin_layer M9
 
 # placement
-set place_density 0.65
+# 0.65 spread the capture unit over the die on the netlist of block-3 (worst slack -1,065 ps after global
+# placement, -478 ps after detailed placement); 0.64 gave -58 ps on the same netlist (run block-3)
+set place_density 0.64
+# a global placement that ends below this worst slack (ps) has diverged and stops the flow; block-1 and
+# block-2 ended at -118 and -107 ps
+set place_diverged_wns -300
 set setup_repair_tns 10
 
 # routing layers, signals and clocks no higher than M7
