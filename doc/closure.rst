@@ -18,6 +18,10 @@ The stages after detailed placement build the clock trees, route the block and w
      - ``global_route.tcl``, ``detail_route.tcl``
      - ``5_1_grt.odb``, ``5_2_route.odb``
      - global route, repair on routed parasitics, antenna check, detailed route
+   * - ``hold-eco``
+     - ``hold_eco.tcl``
+     - ``5_3_hold.odb``
+     - hold repair against extracted parasitics, incremental route of the changed nets
    * - ``finish``
      - ``finish.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``
@@ -94,10 +98,15 @@ After global routing, electrical repair, setup repair and hold repair run once m
 
 Detailed routing runs up to 64 iterations. The stage stops, after writing ``5_2_route-failed.odb``, if any router violation or antenna violation remains.
 
+Hold ECO
+--------
+
+The routing stage repairs hold on global-route parasitics with a 10 ps margin. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrives about 110 ps after the launching flop's. ``hold_eco.tcl`` therefore extracts the routed block in one session and, in a second one that reads the SPEF for both corners, repairs every endpoint below 5 ps of hold at FF with RVT buffers. Setup must not fall below its start or below zero. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. If hold at FF already meets the margin it writes the database unchanged.
+
 Finishing
 ---------
 
-Every row is filled with ``FILLER_ASAP7_75t_L`` and ``FILLERxp5_ASAP7_75t_L``, and the taps stay where the floorplan put them. Decap cells are not used, because their M1 shapes can come too close to wires that are already routed. ``global_connect`` then ties the supply pins of every new cell.
+The finishing stage reads ``5_3_hold.odb``. Every row is filled with ``FILLER_ASAP7_75t_L`` and ``FILLERxp5_ASAP7_75t_L``, and the taps stay where the floorplan put them. Decap cells are not used, because their M1 shapes can come too close to wires that are already routed. ``global_connect`` then ties the supply pins of every new cell.
 
 The database, the DEF and the netlist are written before extraction, because extraction drops the router's patches from the database in memory. The netlist leaves out filler and tap cells. OpenRCX extracts the parasitics with the platform's rules into one SPEF, and the stage reads that SPEF once for each corner before it reports timing, since a single read annotates one corner only.
 

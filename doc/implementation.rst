@@ -130,23 +130,23 @@ The core is sized from the synthesised netlist, before scan, at 56% utilization 
    * - quantity
      - value
    * - standard cells after synthesis, by their LEF outlines
-     - 11,610.7 um2
+     - 11,605.1 um2
    * - macros (six 64x28, two 128x64, two 256x64)
      - 2,653.5 um2
-   * - core area, (11,610.7 + 2,653.5) / 0.56
-     - 25,472 um2
-   * - core height, sqrt(25,472 / 2) rounded to whole rows of 0.27 um
+   * - core area, (11,605.1 + 2,653.5) / 0.56
+     - 25,462 um2
+   * - core height, sqrt(25,462 / 2) rounded to whole rows of 0.27 um
      - 112.86 um (418 rows)
    * - core width, area over height rounded to whole sites of 0.054 um
-     - 225.67 um
+     - 225.61 um
    * - core margin on every side
      - 2.16 um
    * - die
-     - 229.99 x 117.18 um
+     - 229.93 x 117.18 um
 
-The 2.16 um margin is a common multiple of the row height and of the 48 nm M4 track pitch, so the core origin keeps the macros' pins on track. Scan replacement adds 0.073 um2 to each of the 12,512 flops, about 910 um2, and the floorplan adds 2,820 taps and endcaps, so detailed placement ends at 60%. The clock tree, hold buffers and repair are budgeted to bring it to about 70%.
+The 2.16 um margin is a common multiple of the row height and of the 48 nm M4 track pitch, so the core origin keeps the macros' pins on track. Scan replacement adds 0.073 um2 to each of the 12,496 flops, about 910 um2, and the floorplan adds 2,817 taps and endcaps, so detailed placement ends at 60%. The clock tree, hold buffers and repair are budgeted to bring it to about 70%.
 
-The synthesised area is 2.2 times the plan's estimate of 5,200 um2, and the core is 1.8 times the plan's 14,000 um2. The figures above are those of the current RTL and move with it, since the core is recomputed at every run.
+The synthesised area is 2.2 times the plan's estimate of 5,200 um2, and the core is 1.8 times the plan's 14,000 um2. The figures above are those of the netlist of run block-3 and move with it, since the core is recomputed at every run.
 
 Macro placement
 ---------------
@@ -275,7 +275,7 @@ Scan replacement runs after the floorplan, because the core is sized on the netl
      - ``hclk``
      - the fabric domain's flops, walked the same way
 
-With 12,512 flops the compute chains hold 1,552 or 1,553 flops and the fabric chain 91, so a full load takes 15.5 us at the 100 MHz shift clock. No chain mixes clocks. The first stage of every synchroniser is stitched directly ahead of its own second stage, so no chain ends on a first stage, and the only scan input that a first stage drives is that of its own second stage. ``scan_out`` is tied low in the RTL, and the stitching moves each port onto the last QN of its chain and removes the tie.
+With 12,496 flops the compute chains hold 1,550 or 1,551 flops and the fabric chain 91, so a full load takes 15.5 us at the 100 MHz shift clock. No chain mixes clocks. The first stage of every synchroniser is stitched directly ahead of its own second stage, so no chain ends on a first stage, and the only scan input that a first stage drives is that of its own second stage. ``scan_out`` is tied low in the RTL, and the stitching moves each port onto the last QN of its chain and removes the tie.
 
 The first and last flop of each chain are port registers, so sign-off holds their clock arrival within 5% of the period of the mean arrival of all port registers. The west strips begin in the RLS lane, whose gated clock arrives about 80 ps before the sample registers, so every compute chain but one began there. Once the clock tree is built, an end flop more than 15 ps from the mean arrival of the sample-interface registers is therefore replaced by the nearest flop of the same chain that lies within 10 ps of it (``flow/scripts/scan_ends.tcl``). The replacement leaves its place to a direct link between its two neighbours, and only scan inputs are reconnected. Synchroniser stages are never moved.
 

@@ -12,10 +12,11 @@ define view
 VIEWS=$(VIEWS) $(1) $(openroad) flow/scripts/views.tcl 2>&1 | tee -a $(BUILD)/logs/7_views.log
 endef
 
-.PHONY: cts route finish gds views clock-report signoff
+.PHONY: cts route hold-eco finish gds views clock-report signoff
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
+hold-eco: $(BUILD)/5_3_hold.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/grado_dpd.lef
@@ -40,10 +41,19 @@ $(BUILD)/5_2_route.hash: $(BUILD)/5_1_grt.hash flow/scripts/detail_route.tcl $(p
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.hash $(BUILD)/5_1_grt.odb
 	$(call stage,detail_route)
 
-$(BUILD)/6_final.hash: $(BUILD)/5_2_route.hash flow/scripts/finish.tcl $(post_scripts) FORCE
+# hold on extracted parasitics, in two sessions (see the script)
+$(BUILD)/5_3_hold.hash: $(BUILD)/5_2_route.hash flow/scripts/hold_eco.tcl $(post_scripts) FORCE
 	$(stamp)
 
-$(BUILD)/6_final.odb: $(BUILD)/6_final.hash $(BUILD)/5_2_route.odb
+$(BUILD)/5_3_hold.odb: $(BUILD)/5_3_hold.hash $(BUILD)/5_2_route.odb
+	mkdir -p $(BUILD)/logs
+	HOLD_ECO_STEP=extract $(openroad) flow/scripts/hold_eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_hold_extract.log
+	HOLD_ECO_STEP=repair $(openroad) flow/scripts/hold_eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_hold.log
+
+$(BUILD)/6_final.hash: $(BUILD)/5_3_hold.hash flow/scripts/finish.tcl $(post_scripts) FORCE
+	$(stamp)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.hash $(BUILD)/5_3_hold.odb
 	$(call stage,finish)
 
 $(BUILD)/6_gds.hash: $(BUILD)/6_final.hash flow/scripts/gds.py FORCE

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input 5_2_route.odb
+set input 5_3_hold.odb
 source [file join [file dirname [info script]] open.tcl]
 set reports $build/reports
 file mkdir $reports

@@ -1,0 +1,119 @@
+# hold ECO on the routed database, against the parasitics extracted from its wires. Global routing repairs hold
+# on estimated parasitics; on block-3 extraction then left one SRAM address pin 1.9 ps short at FF. Two
+# sessions: HOLD_ECO_STEP=extract writes the SPEF (extraction drops the router's patches from the database in
+# memory, so that session writes no database), and HOLD_ECO_STEP=repair reads it, buffers the endpoints below
+# the margin, routes the changed nets again and writes 5_3_hold.odb.
+set ::clock_tree_built 1
+set input 5_2_route.odb
+source [file join [file dirname [info script]] open.tcl]
+set reports $build/reports
+file mkdir $reports
+set_propagated_clock [all_clocks]
+set spef $build/5_3_hold_start.spef
+
+if {$::env(HOLD_ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s, %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+proc hold_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+}
+proc setup_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
+
+# the repair aims 5 ps above zero, for the nets of the new buffers, whose parasitics are estimated
+set hold_eco_margin 5
+report_corners start
+set start_setup [setup_wns]
+if {[hold_wns] >= $hold_eco_margin} {
+  puts "hold at FF is [format %.1f [hold_wns]] ps, at or above the margin of $hold_eco_margin ps: no change"
+  write_db $build/5_3_hold.odb
+  exit
+}
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
+
+# masters before the repair, by instance
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# rvt buffers alone, as in the routing stage's hold repair
+global_route -start_incremental
+set_dont_use [list *_ASAP7_75t_L *_ASAP7_75t_SL]
+repair_timing -hold -verbose -hold_margin $hold_eco_margin -max_utilization 80
+unset_dont_use [list *_ASAP7_75t_L *_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
+report_corners "after repair, new nets unextracted"
+if {[setup_wns] < min($start_setup, 0.0)} {
+  error "the hold repair cost setup slack: [format %.1f [setup_wns]] ps against [format %.1f $start_setup] ps"
+}
+
+# new and resized cells move in legalization, the others stay where they are
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "[llength $changed] cells added or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# every net on a changed cell is routed again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[dict size $nets] nets routed again"
+global_route -end_incremental -verbose
+detailed_route -output_drc $reports/5_3_hold_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $reports/5_3_antennas.rpt
+global_connect
+
+puts "router violations: $violations"
+puts "antenna violations: [ant::antenna_violation_count]"
+puts "hold buffers added: [rsz::hold_buffer_count]"
+report_design_area
+if {$violations > 0 || [ant::antenna_violation_count] > 0} {
+  write_db $build/5_3_hold-failed.odb
+  error "the hold ECO left $violations router violations and [ant::antenna_violation_count] antenna violations"
+}
+write_db $build/5_3_hold.odb
