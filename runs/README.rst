@@ -126,9 +126,17 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0
      -
      - 15,996 (63%)
+   * - :doc:`block-3`
+     - keep hook, hold ECO, whole sign-off runs; SIGNOFF PASS of the closed block
+     - +15.9 (func)
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 16,022 (63.3%)
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
-The layout of block-1 after routing, without its fill (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red):
+The layout of block-3 after routing, without its fill (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red):
 
-.. image:: block-1.png
+.. image:: block-3.png

@@ -2,13 +2,15 @@
 
 Grado-DPD is the digital predistorter of one transmit chain of a radio-unit SoC. It linearizes the 64 power amplifiers of an analog subarray with a memory polynomial of orders 1, 3 and 5 over three taps, and adapts the polynomial by recursive least squares from one far-field probe. It is hardened as one flat ASAP7 block, `grado_dpd`, with ten SRAM macros, at 941 ps at the SS corner.
 
-![grado_dpd after routing](runs/block-1.png)
+![grado_dpd after routing](runs/block-3.png)
 
-The picture shows the routed block without its fill (run block-1): the capture memory in the south-west corner, the column of six gain tables east of it, the path table on the south edge, and the snapshot and matrix memories on the north edge.
+The picture shows the routed block without its fill (run block-3): the capture memory in the south-west corner, the column of six gain tables east of it, the path table on the south edge, and the snapshot and matrix memories on the north edge.
 
 ## Status
 
-The block is **not signed off**: only a SIGNOFF PASS of the whole `signoff` run counts. The RTL is frozen (commit c9cf58d), and the whole flow runs from synthesis to GDS with no routing marker. The whole sign-off run of the closed block passes 27 checks and fails one, rtl, whose comparison of the final netlist with the RTL leaves 1,033 registers of the regressor's multiplier cone unmatched, although equivalence with the synthesized netlist is proved and the bench passes on the final netlist. The run of the leakage-recovery ECO fails the same check, and has no recorded figures yet. The figures below come from the files of commit 24fc175, in the runs named, and every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
+The closed block and its leakage-recovery ECO are **signed off**: the whole `signoff` run of each configuration, `signoff/grado_dpd.toml` and `signoff/grado_dpd_vt.toml`, ended in SIGNOFF PASS on run block-3 (28 and 29 checks passed, the rest not applicable), and `signoff/pending` is empty. The RTL is frozen (commit c9cf58d). The figures below come from the files of commit bce8b95, in run block-3 unless named otherwise, and every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
+
+Open: the final flow has not yet run from an empty build folder to the end in one call of `make signoff`. Run block-3 began from an empty folder but was stopped twice while the flow changed (placement density, then the hold ECO stage), and its later stages were rebuilt from the stage that changed (see `runs/block-3.rst`). The DRC deck ran on 56 of the die's 276 windows, the sample that the sign-off tool draws.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -16,21 +18,21 @@ The block is **not signed off**: only a SIGNOFF PASS of the whole `signoff` run 
 | forward latency | at most 10 cycles, fixed | 8 | bench `+test=workload` |
 | rank-one update | at most 256 cycles | 235 | bench `+test=workload` |
 | bench runs against the model | all pass | 12 of 12 | bench |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | block-1, sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches | block-1, sign-off |
-| setup at SS, `clk` 941 ps, 28 ps uncertainty, 5% OCV | no violation | +15.2 ps func, +586 ps shift; +16.1 ps after the ECO | block-1, sign-off |
-| hold at FF, 8 ps uncertainty | no violation | +3.1 ps; +4.6 ps after the ECO | block-1, sign-off |
-| port-register skew, clock-pin slew | 47 ps, 60 ps at TT | 31.3 ps, 49.0 ps | block-1, sign-off |
-| DRC and LVS | clean | 0 markers judged (40,533 in rules that stock blocks break), LVS trace passes | block-1, sign-off |
-| static IR drop | at most 3% per rail | 2.79% (estimate) | block-1, sign-off |
-| power | reported | 76.6 mW, 76.1 mW after the ECO (estimate) | block-1, sign-off |
-| starting utilization | 56% | 56% at the floorplan, 63.4% routed | block-1 |
-| routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, no marker after detailed routing | block-1 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | RVT 53.3%, SLVT 0.8%, LVT 45.9% | block-1 |
-| TT leakage | reported before and after | 1,398.7 and 1,368.8 uW, of which SRAMs 1,289 uW (estimate) | block-1 |
-| cells | at most 100,000 | 88,639 routed, without taps and fill | block-1 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | block-3, sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches | block-3, sign-off |
+| setup at SS, `clk` 941 ps, 28 ps uncertainty, 5% OCV | no violation | +15.9 ps func, +509.7 ps shift; +17.0 ps after the ECO | block-3, sign-off |
+| hold at FF, 8 ps uncertainty | no violation | +5.1 ps, also after the ECO | block-3, sign-off |
+| port-register skew, clock-pin slew | 47 ps, 60 ps at TT | 42.3 ps at SS, 41.1 ps | block-3, sign-off |
+| DRC and LVS | clean | 0 markers judged (39,263 in rules that stock blocks break), LVS trace passes | block-3, sign-off |
+| static IR drop | at most 3% per rail | 2.79% VDD, 2.60% VSS (estimate) | block-3, sign-off |
+| power | reported | 76.6 mW, 75.9 mW after the ECO (estimate) | block-3, sign-off |
+| starting utilization | 56% | 56% at the floorplan, 63.3% routed | block-3 |
+| routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, no marker after detailed routing and the hold ECO | block-3 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | RVT 72.2%, SLVT 0.5%, LVT 27.3% | block-3 |
+| TT leakage | reported before and after | 1,394.4 and 1,350.3 uW, of which SRAMs 1,289 uW (estimate) | block-3 |
+| cells | at most 100,000 | 88,564 routed, without taps and fill | block-3 |
 
-Each open item stands in `signoff/pending` with its figure and reason. The cell area is 2.2 times the plan's estimate, as the specification's Size section explains.
+No item stands in `signoff/pending`. The cell area is 2.2 times the plan's estimate, as the specification's Size section explains.
 
 ## Building
 
@@ -40,7 +42,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 |---|---|
 | `make ci` | the test command: the sign-off tool's lock, design, bench, coverage and mutant checks, the model tests, the flow through scan stitching, the plan check and the early sign-off run |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
-| `make signoff` | every stage to GDS and the hand-off views, the leakage-recovery ECO, then the whole sign-off runs of the block and of the ECO and the project's own netlist checks and block report |
+| `make signoff` | every stage to GDS (with the hold ECO on the routed database) and the hand-off views, the leakage-recovery ECO, the project's own netlist checks and block report, then the whole sign-off runs of the block and of the ECO, one after the other; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Build output goes to `build/`.
 
@@ -51,7 +53,7 @@ Build output goes to `build/`.
 | `doc/specification.rst` | function, arithmetic, pipeline, memories, size |
 | `doc/interface.rst` | ports, resets, registers, commands and memory windows |
 | `doc/implementation.rst` | constraints, floorplan, power grid, scan, Vt plan and the flow |
-| `doc/closure.rst` | clock tree, routing and finishing |
+| `doc/closure.rst` | clock tree, routing, hold ECO, finishing, hand-off views and the leakage-recovery ECO |
 | `doc/integration.rst` | what chip integration needs |
 | `doc/verification.rst`, `doc/verification_netlist.rst` | the testbench runs and the netlist checks |
 | `doc/model.rst` | the reference model |
