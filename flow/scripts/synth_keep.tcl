@@ -17,7 +17,7 @@ set keep_registers {
 foreach {module registers} $keep_registers {
   foreach register $registers {
     # the elaborated design names a register's flip-flop $driver$NAME, or $driver$NAME[I] for each element of
-    # an array, in a module NAME$INSTANCE. A name that matches no flip-flop stops synthesis.
+    # an array, in a module named MODULE$INSTANCE. A name that matches no flip-flop stops synthesis.
     set cells [format {%1$s$*/c:$driver$%2$s %1$s$*/c:$driver$%2$s[[]* %%u %1$s$*/t:$dff %%i} $module $register]
     yosys select -assert-min 1 {*}$cells
     yosys setattr -set keep 1 {*}$cells
