@@ -101,12 +101,12 @@ Detailed routing runs up to 64 iterations. The stage stops, after writing ``5_2_
 Hold ECO
 --------
 
-The routing stage repairs hold on global-route parasitics with a 10 ps margin. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrives about 110 ps after the launching flop's. ``hold_eco.tcl`` therefore extracts the routed block in one session and, in a second one that reads the SPEF for both corners, repairs every endpoint below 5 ps of hold at FF with RVT buffers. Setup may not fall below zero, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. If hold at FF already meets the margin it writes the database unchanged.
+The routing stage repairs hold on global-route parasitics with a 10 ps margin. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrives about 110 ps after the launching flop's. ``hold_eco.tcl`` therefore extracts the routed block in one session and, in a second one that reads the SPEF for both corners, repairs every endpoint below 10 ps of hold at FF with RVT buffers. Run block-3 used a margin of 5 ps and signed off at +5.1 ps. The margin is now 10 ps: the new buffers' nets are timed on estimated parasitics in the repair, timed flat inside a chip the block's inner hold paths can read a few ps less than in the block alone, and the leakage-recovery ECO keeps hold at the same 10 ps guard. Setup may not fall below zero, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. If hold at FF already meets the margin it writes the database unchanged.
 
 Finishing
 ---------
 
-The finishing stage reads ``5_3_hold.odb``. Every row is filled with ``FILLER_ASAP7_75t_L`` and ``FILLERxp5_ASAP7_75t_L``, and the taps stay where the floorplan put them. Decap cells are not used, because their M1 shapes can come too close to wires that are already routed. ``global_connect`` then ties the supply pins of every new cell.
+The finishing stage reads ``5_3_hold.odb``. Every row is filled with the plain filler cells ``FILLER`` and ``FILLERxp5`` of each flavour (L, R and SL), and the taps stay where the floorplan put them. Decap cells are not used, because their M1 shapes can come too close to wires that are already routed. ``global_connect`` then ties the supply pins of every new cell.
 
 The database, the DEF and the netlist are written before extraction, because extraction drops the router's patches from the database in memory. The netlist leaves out filler and tap cells. OpenRCX extracts the parasitics with the platform's rules into one SPEF, and the stage reads that SPEF once for each corner before it reports timing, since a single read annotates one corner only.
 
@@ -114,6 +114,8 @@ The GDS is streamed by KLayout from the DEF, with the layer map of the platform'
 
 Hand-off views
 --------------
+
+``make views`` writes the views from the database of the leakage-recovery ECO (``eco/6_final.odb`` and its SPEF), the one that is handed over. It shares every wire and cell place with the closed block and differs in cell flavours only.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +135,7 @@ Hand-off views
    * - ``grado_dpd_func.sdc``, ``grado_dpd_shift.sdc``
      - the constraints of each mode as read on the final layout
 
-Each timing model is written in a session that loads one corner only. With both loaded, the fast model takes the slow clock-to-output delays, which hides hold misses at the chip level. The models are written from a copy of the functional constraints without ``set_driving_cell``, because the model would otherwise count the outside driver of the clock port into every arc (about 25 ps). The clocks are propagated and their source latency is zero.
+Each timing model is written in a session that loads one corner only. With both loaded, the fast model takes the slow clock-to-output delays, which hides hold misses at the chip level. The models are written from a copy of the functional constraints without ``set_driving_cell``, because the model would otherwise count the outside driver of the clock port into every arc. The clocks are propagated and their source latency is zero.
 
 Clock report
 ------------

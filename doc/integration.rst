@@ -30,7 +30,7 @@ Views
 
 The SRAM macros inside the block have a typical timing view only. Every timing figure that passes through them is an estimate, and the Liberty views inherit that.
 
-The views are written from the closed block (``6_final.odb`` of the build folder), not from the database of the leakage-recovery ECO (``eco/6_final.odb``), whose GDS and netlist ``make eco`` writes beside it. The two share every wire and cell place and differ in cell flavours only, and the ECO's timing is within its own guards of the closed block's (run block-3: setup +17.0 against +15.9 ps, hold +5.1 ps in both). Views written from the ECO database are still to come.
+The views are written from the database of the leakage-recovery ECO (``eco/6_final.odb`` of the build folder), the block as it is handed over. It shares every wire and cell place with the closed block (``6_final.odb``) and differs in cell flavours only. ``leakage.rpt`` gives the leakage of both.
 
 Hold at FF inside the block is +5.1 ps (run block-3). Timing the block flat inside a chip can read hold a few ps worse than the block alone, so chip-level hold on paths that end inside the block should be checked flat as well as on the Liberty view.
 

@@ -1,5 +1,3 @@
-eco_dir = $(BUILD)/eco
-
 .PHONY: eco
 eco: $(eco_dir)/6_final.gds $(eco_dir)/timing.rpt $(eco_dir)/leakage.rpt
 

@@ -1,4 +1,6 @@
 VIEWS ?= build/grado_dpd/views
+# the leakage-recovery ECO, whose database the views are written from
+eco_dir = $(BUILD)/eco
 python = $(or $(PYTHON_EXE),python3)
 post_scripts = $(scripts) flow/scripts/vt_mix.tcl
 
@@ -9,7 +11,7 @@ CLOCK_REPORT_DB=$(1) CLOCK_REPORT_MODE=$(2) CLOCK_REPORT_CORNER=$(3) $(openroad)
 endef
 
 define view
-VIEWS=$(VIEWS) $(1) $(openroad) flow/scripts/views.tcl 2>&1 | tee -a $(BUILD)/logs/7_views.log
+VIEWS=$(VIEWS) VIEW_SOURCE=$(eco_dir) $(1) $(openroad) flow/scripts/views.tcl 2>&1 | tee -a $(BUILD)/logs/7_views.log
 endef
 
 .PHONY: cts route hold-eco finish gds views clock-report signoff
@@ -62,19 +64,20 @@ $(BUILD)/6_gds.hash: $(BUILD)/6_final.hash flow/scripts/gds.py FORCE
 $(BUILD)/6_final.gds: $(BUILD)/6_gds.hash $(BUILD)/6_final.odb
 	$(python) flow/scripts/gds.py $(BUILD)/6_final.def $@ 2>&1 | tee $(BUILD)/logs/6_gds.log
 
-$(BUILD)/7_views.hash: $(BUILD)/6_gds.hash flow/scripts/views.tcl $(wildcard flow/constraints/*.sdc) FORCE
+$(BUILD)/7_views.hash: $(eco_dir)/gds.hash flow/scripts/views.tcl $(wildcard flow/constraints/*.sdc) FORCE
 	$(stamp)
 
-$(VIEWS)/grado_dpd.lef: $(BUILD)/7_views.hash $(BUILD)/6_final.gds
+$(VIEWS)/grado_dpd.lef: $(BUILD)/7_views.hash $(eco_dir)/6_final.gds $(eco_dir)/leakage.rpt
 	mkdir -p $(VIEWS)
 	rm -f $(BUILD)/logs/7_views.log
 	$(call view,VIEW_CORNER=slow VIEW_MODE=func)
 	$(call view,VIEW_CORNER=slow VIEW_MODE=shift)
 	$(call view,VIEW_CORNER=fast)
 	$(call view,VIEW_CORNER=slow)
-	cp $(BUILD)/6_final.gds $(VIEWS)/grado_dpd.gds
-	cp $(BUILD)/6_final.v $(VIEWS)/grado_dpd.v
-	cp $(BUILD)/6_final.spef $(VIEWS)/grado_dpd.spef
+	cp $(eco_dir)/6_final.gds $(VIEWS)/grado_dpd.gds
+	cp $(eco_dir)/6_final.v $(VIEWS)/grado_dpd.v
+	cp $(eco_dir)/6_final.spef $(VIEWS)/grado_dpd.spef
+	cp $(eco_dir)/leakage.rpt $(VIEWS)/leakage.rpt
 
 clock-report: $(BUILD)/6_final.odb
 	$(call clock_report,6_final.odb,func,slow)

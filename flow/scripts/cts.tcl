@@ -142,13 +142,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
+report_corners
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -digits 1
 report_clock_skew -setup -scenes slow

@@ -23,12 +23,5 @@ while {[ant::antenna_violation_count] > 0 && $rounds < 5} {
   incr rounds
 }
 
-puts "router violations: $violations"
-puts "antenna violations: [ant::antenna_violation_count]"
-report_design_area
-
-if {$violations > 0 || [ant::antenna_violation_count] > 0} {
-  write_db $build/5_2_route-failed.odb
-  error "detailed route left $violations violations and [ant::antenna_violation_count] antenna violations"
-}
+stop_on_route_violations $violations 5_2_route
 write_db $build/5_2_route.odb

@@ -35,13 +35,7 @@ write_spef $build/6_final.spef
 # one spef, read for each corner
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
+report_corners
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

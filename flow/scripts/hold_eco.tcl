@@ -21,16 +21,6 @@ if {$::env(HOLD_ECO_STEP) eq "extract"} {
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-proc report_corners {label} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s, %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-}
 proc hold_wns {} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 }
@@ -38,8 +28,10 @@ proc setup_wns {} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 }
 
-# the repair aims 5 ps above zero, for the nets of the new buffers, whose parasitics are estimated
-set hold_eco_margin 5
+# the repair aims 10 ps above zero: the nets of the new buffers have estimated parasitics, and timed flat
+# inside a chip, hold at the block's inner endpoints can read a few ps less than in the block alone. The
+# leakage-recovery ECO keeps the same 10 ps guard on hold.
+set hold_eco_margin 10
 report_corners start
 set start_setup [setup_wns]
 if {[hold_wns] >= $hold_eco_margin} {
@@ -108,12 +100,6 @@ set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/5_3_antennas.rpt
 global_connect
 
-puts "router violations: $violations"
-puts "antenna violations: [ant::antenna_violation_count]"
 puts "hold buffers added: [rsz::hold_buffer_count]"
-report_design_area
-if {$violations > 0 || [ant::antenna_violation_count] > 0} {
-  write_db $build/5_3_hold-failed.odb
-  error "the hold ECO left $violations router violations and [ant::antenna_violation_count] antenna violations"
-}
+stop_on_route_violations $violations 5_3_hold
 write_db $build/5_3_hold.odb

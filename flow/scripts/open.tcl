@@ -42,3 +42,30 @@ set_dont_use $dont_use_cells
 if {[info exists input]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# worst and total slack of each corner, on the parasitics that the stage has set
+proc report_corners {{label ""}} {
+  set prefix [expr {$label eq "" ? "" : "$label, "}]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $prefix $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# after a detailed route: the router's and the antenna checker's violations stop the flow, and the database
+# is kept as STAGE-failed.odb to be read
+proc stop_on_route_violations {violations stage} {
+  global build
+  set antennas [ant::antenna_violation_count]
+  puts "router violations: $violations"
+  puts "antenna violations: $antennas"
+  report_design_area
+  if {$violations > 0 || $antennas > 0} {
+    write_db $build/$stage-failed.odb
+    error "$stage left $violations router violations and $antennas antenna violations"
+  }
+}

@@ -2,13 +2,15 @@ source [file join [file dirname [info script]] settings.tcl]
 set build $::env(BUILD)
 set views $::env(VIEWS)
 set corner $::env(VIEW_CORNER)
+# the database that is handed over: that of the leakage-recovery ECO
+set source $::env(VIEW_SOURCE)
 file mkdir $views
 
 # with several corners loaded, every timing view would take the slow clock-to-output, so a session reads one.
 set tag [dict get {slow SS fast FF} $corner]
 read_corner_liberty $tag
-read_db $build/6_final.odb
-read_spef $build/6_final.spef
+read_db $source/6_final.odb
+read_spef $source/6_final.spef
 set ::clock_tree_built 1
 
 # constraints as signed off, one file a mode
