@@ -101,7 +101,7 @@ Detailed routing runs up to 64 iterations. The stage stops, after writing ``5_2_
 Hold ECO
 --------
 
-The routing stage repairs hold on global-route parasitics with a 10 ps margin. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrives about 110 ps after the launching flop's. ``hold_eco.tcl`` therefore extracts the routed block in one session and, in a second one that reads the SPEF for both corners, repairs every endpoint below 10 ps of hold at FF with RVT buffers. Run block-3 used a margin of 5 ps and signed off at +5.1 ps. The margin is now 10 ps: the new buffers' nets are timed on estimated parasitics in the repair, timed flat inside a chip the block's inner hold paths can read a few ps less than in the block alone, and the leakage-recovery ECO keeps hold at the same 10 ps guard. Setup may not fall below zero, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. If hold at FF already meets the margin it writes the database unchanged.
+The routing stage repairs hold on global-route parasitics with a 10 ps margin. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrives about 110 ps after the launching flop's. ``hold_eco.tcl`` therefore extracts the routed block in one session and, in a second one that reads the SPEF for both corners, repairs every endpoint below 10 ps of hold at FF with RVT buffers. Run block-3 used a margin of 5 ps and signed off at +5.1 ps. The margin is now 10 ps: the new buffers' nets are timed on estimated parasitics in the repair, timed flat inside a chip the block's inner hold paths can read a few ps less than in the block alone, and the leakage-recovery ECO keeps hold at the same 10 ps guard. On block-4 the stage found 480 endpoints below 10 ps, added 477 buffers and routed their 950 nets again with no violation in 14 minutes, and sign-off read +9.1 ps of hold at FF. Setup may not fall below zero, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. If hold at FF already meets the margin it writes the database unchanged.
 
 Finishing
 ---------

@@ -32,7 +32,7 @@ The SRAM macros inside the block have a typical timing view only. Every timing f
 
 The views are written from the database of the leakage-recovery ECO (``eco/6_final.odb`` of the build folder), the block as it is handed over. It shares every wire and cell place with the closed block (``6_final.odb``) and differs in cell flavours only. ``leakage.rpt`` gives the leakage of both.
 
-Hold at FF inside the block is +5.1 ps (run block-3). Timing the block flat inside a chip can read hold a few ps worse than the block alone, so chip-level hold on paths that end inside the block should be checked flat as well as on the Liberty view.
+Hold at FF inside the block is +9.1 ps, and +9.7 ps after the leakage-recovery ECO (run block-4). Timing the block flat inside a chip can read hold a few ps worse than the block alone, so chip-level hold on paths that end inside the block should be checked flat as well as on the Liberty view.
 
 Clocks and resets
 -----------------

@@ -126,7 +126,7 @@ Both scan runs found five synchroniser first stages, none of them at the end of 
      - 91
      - yes
 
-In ``make signoff`` of run block-3 both checks passed: the four-state simulation on ``1_synth.v`` (12,496 flops) with 1,118 checks, and the scan simulation on the finished ``6_final.odb`` with nine chains of 1,550, 1,551, 1,550, 1,551, 1,551, 1,550, 1,551, 1,551 and 91 flops, each shifted with both clocks and with its own clock alone.
+In ``make signoff`` of run block-4 both checks passed: the four-state simulation on ``1_synth.v`` (12,496 flops) with 1,118 checks, and the scan simulation on the finished ``6_final.odb`` with nine chains of 1,550, 1,551, 1,550, 1,551, 1,551, 1,550, 1,551, 1,551 and 91 flops, each shifted with both clocks and with its own clock alone.
 
 The four-state simulation takes about 20 seconds. The scan simulation takes about 5 to 6 minutes, because every flop and most of the logic behind it toggle in every cycle, and it runs the two clock arrangements as two processes side by side (up to 1.4 GB each).
 

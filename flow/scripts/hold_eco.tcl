@@ -60,15 +60,19 @@ if {[setup_wns] < min($start_setup, 0.0)} {
 
 # new and resized cells move in legalization, the others stay where they are
 set changed {}
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "[llength $changed] cells added or resized"
+puts "[llength $changed] cells added or resized, $added of them added"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {
@@ -100,6 +104,8 @@ set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/5_3_antennas.rpt
 global_connect
 
-puts "hold buffers added: [rsz::hold_buffer_count]"
+# on block-4, rsz::hold_buffer_count and the repair's own RSZ-0032 line gave 3 where the repair had added
+# 477 cells (its table counted 473 buffers by its last iteration), so the count is that of the new instances
+puts "hold buffers added: $added"
 stop_on_route_violations $violations 5_3_hold
 write_db $build/5_3_hold.odb
