@@ -142,6 +142,14 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0
      - 0 router markers, 0 deck markers judged
      - 16,146 (63.4%)
+   * - :doc:`block-5`
+     - the same call at commit ea26b27; SIGNOFF PASS of both, every figure as in block-4
+     - +15.6 (func)
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 16,146 (63.4%)
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
