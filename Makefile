@@ -105,7 +105,18 @@ ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) --no-print-directory $(BUILD)/3_2_stitch.odb
 	CHECK_ODB=3_2_stitch.odb $(openroad) flow/scripts/check_plan.tcl 2>&1 | tee $(BUILD)/logs/check_plan.log
+	$(MAKE) --no-print-directory check-plan-moved
 	signoff run signoff/grado_dpd.toml --early $(BUILD)/3_2_stitch.odb --out build/signoff/ci-early
+
+# the plan check must fail on a die moved by one site: it exits 1 and names the outline
+.PHONY: check-plan-moved
+check-plan-moved: $(BUILD)/3_2_stitch.odb
+	$(openroad) tests/plan/move_outline.tcl > $(BUILD)/logs/check_plan_moved.log 2>&1
+	CHECK_ODB=3_2_moved.odb $(openroad) flow/scripts/check_plan.tcl >> $(BUILD)/logs/check_plan_moved.log 2>&1 \
+	  && status=0 || status=$$?; \
+	grep '^FAIL outline\|^plan check' $(BUILD)/logs/check_plan_moved.log; \
+	test $$status -eq 1 && grep -q '^FAIL outline: die is' $(BUILD)/logs/check_plan_moved.log
+	rm -f $(BUILD)/3_2_moved.odb
 
 include flow/post_place.mk
 include flow/eco.mk

@@ -122,7 +122,7 @@ The flow reads ``func.sdc`` and then removes the case analysis on ``scan_en``, s
 Outline and utilization
 -----------------------
 
-The core is sized from the synthesised netlist, before scan, at 56% utilization including the macros, as a 2:1 rectangle with the long side west to east.
+The outline is fixed. It was derived once from the synthesis of the frozen RTL (runs block-3 to block-5), before scan, at 56% utilization including the macros, as a 2:1 rectangle with the long side west to east. The die and core below are set as numbers in the flow settings (``core_width``, ``core_height`` and ``core_margin``), so a later netlist change moves neither the outline nor the macros and pins that are placed against it. The floorplan stage prints the starting utilization of each netlist in that core.
 
 .. list-table::
    :header-rows: 1
@@ -138,15 +138,17 @@ The core is sized from the synthesised netlist, before scan, at 56% utilization 
    * - core height, sqrt(25,462 / 2) rounded to whole rows of 0.27 um
      - 112.86 um (418 rows)
    * - core width, area over height rounded to whole sites of 0.054 um
-     - 225.61 um
+     - 225.612 um (4,178 sites)
    * - core margin on every side
      - 2.16 um
+   * - core, from the die's origin
+     - (2.160, 2.160) to (227.772, 115.020) um
    * - die
-     - 229.93 x 117.18 um
+     - 229.932 x 117.180 um, 26,943.4 um2
 
 The 2.16 um margin is a common multiple of the row height and of the 48 nm M4 track pitch, so the core origin keeps the macros' pins on track. Scan replacement adds 0.073 um2 to each of the 12,496 flops, about 910 um2, and the floorplan adds 2,817 taps and endcaps, so detailed placement ends at 60%. The clock tree, hold buffers and repair are budgeted to bring it to about 70%.
 
-The synthesised area is 2.2 times the plan's estimate of 5,200 um2, and the core is 1.8 times the plan's 14,000 um2. The figures above are those of the netlist of run block-3 and move with it, since the core is recomputed at every run.
+The synthesised area is 2.2 times the plan's estimate of 5,200 um2, and the core is 1.8 times the plan's 14,000 um2. The die area is a goal of the specification, at most 26,950 um2. The fixed numbers give the same floorplan as the area-derived core of runs block-3 to block-5 (the floorplan and the stitched placement were compared as DEF with those of run block-5 and were equal).
 
 Macro placement
 ---------------
@@ -309,9 +311,12 @@ A run of ``.ci/run`` on a copy of the repository without ``build``, with an empt
 The plan check (``flow/scripts/check_plan.tcl``) holds the stitched database and the flow settings to the floorplan and scan targets of the specification:
 
 - the settings' utilization, aspect ratio, 14 um channel, routing layers and chain count,
+- the fixed outline: the settings' core and margin against the die, and the database's die and core, to the database unit,
 - the utilization of the synthesised netlist in the core (within half a point of 56%) and the aspect ratio of the core (within 1% of 2:1),
 - the orientation of each macro, and a placement blockage over every gap under 14 um,
 - every port on its planned edge, no pin above M7, and supply pins on M9 only,
 - nine chains, eight in ``clk`` and one in ``hclk``, each from its ``scan_in`` to its ``scan_out``, every scan flop on exactly one chain with SE on ``scan_en``, and no chain ending on a synchroniser's first stage.
+
+``make ci`` also runs the plan check on a copy of the stitched database whose die reaches one site (0.054 um) further east (``tests/plan/move_outline.tcl``), and fails unless the check exits with status 1 and names the outline. On the stitched database of the fixed outline it reported ``FAIL outline: die is 0.0 0.0 229.986 117.18 um, fixed at 0 0 229.932 117.180 um`` and 33 east pins off their edge, 34 failures in all.
 
 The plan check was seen to fail on a bad input. A copy of the stitched database was written with the capture memory turned to R0 (which also opens a 3.28 um gap at its side) and with the pin of ``tx_valid`` moved to the north edge. The check then reported three failures, the orientation, the unblocked gap and the pin side, and exited with status 1, while the unchanged database passed.

@@ -7,7 +7,7 @@ post_scripts = $(scripts) flow/scripts/vt_mix.tcl
 # one session for each mode and corner
 define clock_report
 CLOCK_REPORT_DB=$(1) CLOCK_REPORT_MODE=$(2) CLOCK_REPORT_CORNER=$(3) $(openroad) flow/scripts/clock_report.tcl 2>&1 \
-  | tee $(BUILD)/logs/clock_$(basename $(1))_$(2)_$(3).log
+  | tee $(BUILD)/logs/clock_$(subst /,_,$(basename $(1)))_$(2)_$(3).log
 endef
 
 define view
@@ -78,12 +78,17 @@ $(VIEWS)/grado_dpd.lef: $(BUILD)/7_views.hash $(eco_dir)/6_final.gds $(eco_dir)/
 	cp $(eco_dir)/6_final.v $(VIEWS)/grado_dpd.v
 	cp $(eco_dir)/6_final.spef $(VIEWS)/grado_dpd.spef
 	cp $(eco_dir)/leakage.rpt $(VIEWS)/leakage.rpt
+	python3 flow/scripts/pin_table.py $(VIEWS)/grado_dpd.lef > $(VIEWS)/grado_dpd_pins.rst
 
-clock-report: $(BUILD)/6_final.odb
+# the closed block in both modes, and the database handed over, whose insertion delays the integration
+# notes give
+clock-report: $(BUILD)/6_final.odb $(eco_dir)/6_final.odb
 	$(call clock_report,6_final.odb,func,slow)
 	$(call clock_report,6_final.odb,func,fast)
 	$(call clock_report,6_final.odb,shift,slow)
 	$(call clock_report,6_final.odb,shift,fast)
+	$(call clock_report,eco/6_final.odb,func,slow)
+	$(call clock_report,eco/6_final.odb,func,fast)
 
 # the closed block and its leakage-recovery eco are judged one after the other, since with --record both
 # runs write runs/signoff.csv. Either verdict fails the target, once both have run. SIGNOFF_ARGS=--record

@@ -82,3 +82,8 @@ max = 10
 [[goal]]
 figure = "bench_update_cycles"
 max = 256
+
+# outline at RTL freeze: 2:1 die at the 56% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 26950

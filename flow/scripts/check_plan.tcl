@@ -16,6 +16,9 @@ proc um {value} {
 set target_utilization 0.56
 set target_aspect 2.0
 set target_channel 14.0
+# fixed outline of the frozen design, in um: die from the origin, core as x1 y1 x2 y2
+set target_die {229.932 117.180}
+set target_core {2.160 2.160 227.772 115.020}
 set target_top_layer M7
 set target_supply_layer M9
 set target_chains {clk 8 hclk 1}
@@ -53,14 +56,30 @@ if {$compute_chains + 1 != [tcl::mathop::+ {*}[dict values $target_chains]]} {
   fail "settings: $compute_chains compute chains"
 }
 
-# utilization and outline
+# outline, in database units, and utilization
+if {round(($core_width + 2 * $core_margin) * $dbu) != round([lindex $target_die 0] * $dbu) ||
+    round(($core_height + 2 * $core_margin) * $dbu) != round([lindex $target_die 1] * $dbu)} {
+  fail "settings: core $core_width x $core_height um in a $core_margin um margin, target die $target_die"
+}
+set die [$block getDieArea]
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+puts [format "die %.3f %.3f %.3f %.3f um, core %.3f %.3f %.3f %.3f um" {*}$die_box {*}$core_box]
+foreach {name box target} [list die $die_box [list 0 0 {*}$target_die] core $core_box $target_core] {
+  foreach value $box goal $target {
+    if {round($value * $dbu) != round($goal * $dbu)} {
+      fail "outline: $name is $box um, fixed at $target um"
+      break
+    }
+  }
+}
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set synth_area [[odb::dbDoubleProperty_find $block synth_cell_area] getValue]
 set macro_area [[odb::dbDoubleProperty_find $block macro_area] getValue]
 set start [expr {($synth_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "core %.2f x %.2f um, synthesised utilization %.3f" $core_width $core_height $start]
+puts [format "core %.3f x %.3f um, synthesised utilization %.3f" $core_width $core_height $start]
 if {abs($start - $target_utilization) > 0.005} {
   fail [format "utilization of the synthesised netlist is %.3f" $start]
 }

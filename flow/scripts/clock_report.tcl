@@ -76,7 +76,7 @@ proc tree_pins {clock} {
   return $found
 }
 
-set table [open $reports/clock_[file rootname $input]_${mode}_${corner}.tsv w]
+set table [open $reports/clock_[string map {/ _} [file rootname $input]]_${mode}_${corner}.tsv w]
 puts $table "clock\tpin\tkind\tslew_ps\tlatency_ps"
 set rows {}
 set failures {}

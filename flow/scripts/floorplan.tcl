@@ -28,7 +28,7 @@ foreach cell $fabric_cells {
 }
 puts "fabric domain: $swapped cells moved to rvt"
 
-# core from the synthesised area
+# the outline is fixed in the settings; the synthesised area gives the starting utilization
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,15 +40,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set core_x $core_margin
 set core_y $core_margin
-puts [format "synthesised cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "synthesised cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

@@ -22,9 +22,13 @@ proc read_corner_liberty {tag args} {
 # negative-edge or reset flops (no scan twin either), and the clock gates with a fixed duty cycle
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICGx*DC_*}
 
-# floorplan
+# floorplan: the fixed outline of the frozen design, derived in the implementation manual (Outline and
+# utilization) from the frozen synthesis at 56% and 2:1: a core of 4,178 sites by 418 rows inside a 2.16 um
+# margin, so that a netlist change moves neither the outline nor the macros and pins placed against it
 set utilization 0.56
 set aspect_ratio 2.0
+set core_width 225.612
+set core_height 112.86
 set core_margin 2.16
 set macro_halo 2.0
 set min_channel 14.0
