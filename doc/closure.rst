@@ -134,13 +134,17 @@ Hand-off views
      - extracted parasitics
    * - ``grado_dpd_func.sdc``, ``grado_dpd_shift.sdc``
      - the constraints of each mode as read on the final layout
+   * - ``grado_dpd_pins.rst``
+     - the pins by edge with layer and position, and the supply straps, written from the abstract by ``pin_table.py``
+   * - ``leakage.rpt``
+     - leakage at TT before and after the Vt recovery
 
 Each timing model is written in a session that loads one corner only. With both loaded, the fast model takes the slow clock-to-output delays, which hides hold misses at the chip level. The models are written from a copy of the functional constraints without ``set_driving_cell``, because the model would otherwise count the outside driver of the clock port into every arc. The clocks are propagated and their source latency is zero.
 
 Clock report
 ------------
 
-``clock_report.tcl`` measures the built trees in one session for each mode and corner, on ``4_cts.odb`` with estimated parasitics after the tree stage and on ``6_final.odb`` with the extracted SPEF for ``make clock-report``. It walks each clock from its source port through buffers, inverters, clock gates and muxes to the register and SRAM clock pins, and prints one row per clock.
+``clock_report.tcl`` measures the built trees in one session for each mode and corner, on ``4_cts.odb`` with estimated parasitics after the tree stage and on ``6_final.odb`` with the extracted SPEF for ``make clock-report``. That target also measures the ECO's database (``eco/6_final.odb``) in mode ``func`` at both corners, since its insertion delays are the ones that the integration notes give. It walks each clock from its source port through buffers, inverters, clock gates and muxes to the register and SRAM clock pins, and prints one row per clock.
 
 .. list-table::
    :header-rows: 1

@@ -150,9 +150,17 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0
      - 0 router markers, 0 deck markers judged
      - 16,146 (63.4%)
+   * - :doc:`release-1`
+     - release 1.0: the same call with ``--release`` at commit ddf43f8, fixed outline; SIGNOFF PASS of both under the release bars, the same DEF as block-5
+     - +15.6 (func)
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 16,146 (63.4%)
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
-The layout of block-4 after routing, without its fill (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red):
+The layout of block-4 after routing, without its fill (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red). The picture made from release-1's final database is the same file:
 
 .. image:: block-4.png

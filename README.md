@@ -4,35 +4,52 @@ Grado-DPD is the digital predistorter of one transmit chain of a radio-unit SoC.
 
 ![grado_dpd after routing](runs/block-4.png)
 
-The picture shows the routed block without its fill (run block-4): the capture memory in the south-west corner, the column of six gain tables east of it, the path table on the south edge, and the snapshot and matrix memories on the north edge.
+The picture shows the routed block without its fill. It was made from run block-4, and the picture made from run release-1 is the same file byte for byte: the capture memory in the south-west corner, the column of six gain tables east of it, the path table on the south edge, and the snapshot and matrix memories on the north edge.
+
+## Release 1.0
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | ddf43f8 | release-1 | SIGNOFF PASS under `--release`, for `grado_dpd` and `grado_dpd_vt` |
+
+Release 1.0 is the block of commit ddf43f8 as run release-1 built it: one call of `make signoff SIGNOFF_ARGS=--release` in a clean clone, from an empty build folder to GDS, the hold ECO, the leakage-recovery ECO, the hand-off views, the project's netlist checks and the whole sign-off run of each configuration under the release bars. The design stays buildable from that commit. Later commits change the records and documents only.
+
+Handed over, from `make views` (in `build/grado_dpd/views`, written from the leakage-recovery ECO's database): the GDS, the LEF abstract, the netlist, Liberty at SS and FF, the SPEF, the constraints of modes `func` and `shift`, the leakage report and the pin table. The integration notes (`doc/integration.rst`) give the outline, pins, supply straps, clock insertion delays, scan chains, power and the known limitations.
+
+Closed: every check of the sign-off tool, for the closed block and for its ECO, with `signoff/pending` empty.
+
+Open:
+
+- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Eleven further draws of the same deck (`--only drc --seed 2` to `12`) on the same layout found no judged marker and brought the windows checked to about 229. The other 47 were not checked, most of them over the SRAM macros, which are black boxes in the GDS (run record release-1).
+- Every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
+- Hold inside the block is +9.1 ps at FF. Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.
 
 ## Status
 
-The closed block and its leakage-recovery ECO are **signed off**: one call of `make signoff` in a clean checkout of commit 3494bfe (run block-4, 132.5 minutes) built the block from an empty build folder to GDS and ended with SIGNOFF PASS in the whole `signoff` run of each configuration, `signoff/grado_dpd.toml` and `signoff/grado_dpd_vt.toml` (27 and 28 checks passed, the rest not applicable; the lock check, not applicable in the clone, passed in the working copy at the same commit). The same call at commit ea26b27, whose flow differs only in the hold ECO's printed buffer count, repeated every figure (run block-5, 138.5 minutes; the same DEF line for line). `signoff/pending` is empty. The RTL is frozen (commit c9cf58d). The figures below come from the files of commit ea26b27, in runs block-4 and block-5 unless named otherwise; later commits change the records and documents only. Every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
-
-Open: the DRC deck ran on 56 of the die's 276 windows, the sample that the sign-off tool draws, so the other windows were not checked.
+The figures below come from run release-1 (commit ddf43f8) unless a bench run is named. The RTL is frozen (commit c9cf58d).
 
 | target | specification | measured | run |
 |---|---|---|---|
+| size | about 50,000 placed cells and ten SRAMs; at most 100,000 cells | 89,013 placed cells without taps and fill, ten SRAMs (the specification's Size section gives the difference) | release-1 |
+| die area | at most 26,950 um2 | 26,943.4 um2 (229.932 x 117.180 um, fixed) | release-1 |
 | forward throughput | at least 1.0 sample per cycle | 1.0 | bench `+test=workload` |
 | forward latency | at most 10 cycles, fixed | 8 | bench `+test=workload` |
 | rank-one update | at most 256 cycles | 235 | bench `+test=workload` |
-| bench runs against the model | all pass | 12 of 12 | bench |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | block-4 and block-5, sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches | block-4 and block-5, sign-off |
-| setup at SS, `clk` 941 ps, 28 ps uncertainty, 5% OCV | no violation | +15.6 ps func, +509.7 ps shift; +17.0 ps func after the ECO | block-4 and block-5, sign-off |
-| hold at FF, 8 ps uncertainty | no violation | +9.1 ps, +9.7 ps after the ECO | block-4 and block-5, sign-off |
-| port-register skew, clock-pin slew | 47 ps, 60 ps at TT | 42.3 ps at SS, 41.1 ps | block-4 and block-5, sign-off |
-| DRC and LVS | clean | 0 markers judged (39,277 in rules that stock blocks break), LVS trace passes | block-4 and block-5, sign-off |
-| static IR drop | at most 3% per rail | 2.79% VDD, 2.60% VSS (estimate) | block-4 and block-5, sign-off |
-| power | reported | 76.6 mW, 75.9 mW after the ECO (estimate) | block-4 and block-5, sign-off |
-| starting utilization | 56% | 56% at the floorplan, 63.4% routed | block-4 and block-5 |
-| routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, no marker after detailed routing and the hold ECO | block-4 and block-5 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | RVT 74.0%, SLVT 0.5%, LVT 25.5% | block-4 and block-5 |
-| TT leakage | reported before and after | 1,394.5 and 1,348.5 uW, of which SRAMs 1,289 uW (estimate) | block-4 and block-5 |
-| cells | at most 100,000 | 89,013 routed, without taps and fill | block-4 and block-5 |
+| bench runs against the model | all pass | 12 of 12 | release-1 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | release-1 |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches | release-1 |
+| setup at SS, `clk` 941 ps, 28 ps uncertainty, 5% OCV | no violation | +15.6 ps func, +509.7 ps shift; +17.0 ps func after the ECO | release-1 |
+| hold at FF, 8 ps uncertainty | no violation | +9.1 ps, +9.7 ps after the ECO | release-1 |
+| port-register skew, clock-pin slew | 47 ps, 60 ps at TT | 42.3 ps at SS, 41.1 ps | release-1 |
+| DRC and LVS | clean | 0 markers judged (39,277 in rules that stock blocks break) on the 56 windows of 276 that the run draws, LVS trace passes | release-1 |
+| static IR drop | at most 3% per rail | 2.79% VDD, 2.60% VSS (estimate) | release-1 |
+| power | reported | 76.6 mW, 75.9 mW after the ECO (estimate) | release-1 |
+| starting utilization | 56% | 56.0% at the floorplan, 63.4% routed | release-1 |
+| routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, no marker after detailed routing and the hold ECO | release-1 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | RVT 74.0%, SLVT 0.5%, LVT 25.5% | release-1 |
+| TT leakage | reported before and after | 1,394.5 and 1,348.5 uW, of which SRAMs 1,289 uW (estimate) | release-1 |
 
-No item stands in `signoff/pending`. The cell area is 2.2 times the plan's estimate, as the specification's Size section explains.
+No item stands in `signoff/pending`. The cell count is 1.8 times the plan's estimate of about 50,000 placed cells and within the ceiling of 100,000 cells, as the specification's Size section explains.
 
 ## Building
 
@@ -40,9 +57,9 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off tool's lock, design, bench, coverage and mutant checks, the model tests, the flow through scan stitching, the plan check and the early sign-off run |
+| `make ci` | the test command: the sign-off tool's lock, design, bench, coverage and mutant checks, the model tests, the flow through scan stitching, the plan check (and the same check on a moved outline, which must fail) and the early sign-off run |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
-| `make signoff` | every stage to GDS (with the hold ECO on the routed database) and the hand-off views, the leakage-recovery ECO, the project's own netlist checks and block report, then the whole sign-off runs of the block and of the ECO, one after the other; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS (with the hold ECO on the routed database) and the hand-off views, the leakage-recovery ECO, the project's own netlist checks and block report, then the whole sign-off runs of the block and of the ECO, one after the other; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars |
 
 Build output goes to `build/`.
 
