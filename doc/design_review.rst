@@ -63,7 +63,7 @@ Findings of the first review
    * - R10
      - The core was sized on the final cell area, so it started near 45% utilization.
      - serious
-     - The core comes from the synthesised area at 56%.
+     - The core comes from the synthesised area at 56%, derived once from the frozen netlist and fixed in the flow settings.
      - floorplan check in CI; ``runs/``
    * - R11
      - A snapshot at capture word 0 or 1 read its taps from words 255 and 254.

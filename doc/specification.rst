@@ -305,4 +305,4 @@ The count lies within the limit of 100,000 placed cells, but well above the esti
 RTL freeze
 ----------
 
-The RTL is frozen as of commit c9cf58d, whose last change packed the regressor's register arrays so that the final netlist and the RTL name every register alike (run post_trial). The die that 56% utilization gives at the floorplan of the netlist that run block-3 signs off is 229.930 x 117.180 um (26,943 um2), with a core of 25,462 um2. It moves with the synthesized area, since the core is sized from it at every run (block-1 had 229.554 x 117.180 um). From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as of commit c9cf58d, whose last change packed the regressor's register arrays so that the final netlist and the RTL name every register alike (run post_trial). The die that 56% utilization gives at the floorplan of the netlist that run block-3 signs off is 229.932 x 117.180 um (26,943 um2), with a core of 25,462 um2. That outline is now fixed in the flow settings and no longer moves with the synthesized area (block-1, whose core was sized from its own netlist, had 229.554 x 117.180 um). The die area is held to at most 26,950 um2. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.

@@ -4,7 +4,7 @@ Grado-DPD is the digital predistorter of one transmit chain of a radio-unit SoC.
 
 ![grado_dpd after routing](runs/block-4.png)
 
-The picture shows the routed block without its fill. It was made from run block-4, and the picture made from run release-1 is the same file byte for byte: the capture memory in the south-west corner, the column of six gain tables east of it, the path table on the south edge, and the snapshot and matrix memories on the north edge.
+The picture shows the routed block without its fill: the capture memory in the south-west corner, the column of six gain tables east of it, the path table on the south edge, and the snapshot and matrix memories on the north edge. It was made from run block-4, and the one made from run release-1 is the same file byte for byte.
 
 ## Release 1.0
 
@@ -12,7 +12,7 @@ The picture shows the routed block without its fill. It was made from run block-
 |---|---|---|---|
 | 1.0 | ddf43f8 | release-1 | SIGNOFF PASS under `--release`, for `grado_dpd` and `grado_dpd_vt` |
 
-Release 1.0 is the block of commit ddf43f8 as run release-1 built it: one call of `make signoff SIGNOFF_ARGS=--release` in a clean clone, from an empty build folder to GDS, the hold ECO, the leakage-recovery ECO, the hand-off views, the project's netlist checks and the whole sign-off run of each configuration under the release bars. The design stays buildable from that commit. Later commits change the records and documents only.
+Release 1.0 is the block of commit ddf43f8 as run release-1 built it: one call of `make signoff SIGNOFF_ARGS=--release` in a clean clone, from an empty build folder to GDS, the hold ECO, the leakage-recovery ECO, the hand-off views, the project's netlist checks and the whole sign-off run of each configuration under the release bars. The design stays buildable from that commit. Later commits change the records, the documents and the script that counts the DRC windows only.
 
 Handed over, from `make views` (in `build/grado_dpd/views`, written from the leakage-recovery ECO's database): the GDS, the LEF abstract, the netlist, Liberty at SS and FF, the SPEF, the constraints of modes `func` and `shift`, the leakage report and the pin table. The integration notes (`doc/integration.rst`) give the outline, pins, supply straps, clock insertion delays, scan chains, power and the known limitations.
 
@@ -22,19 +22,19 @@ Open:
 
 - The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Eleven further draws of the same deck (`--only drc --seed 2` to `12`) on the same layout found no judged marker and brought the windows checked to about 229. The other 47 were not checked, most of them over the SRAM macros, which are black boxes in the GDS (run record release-1).
 - Every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
-- Hold inside the block is +9.1 ps at FF. Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.
+- Hold inside the block is +9.7 ps at FF in the handed-over database (+9.1 ps before the leakage-recovery ECO). Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.
 
 ## Status
 
-The figures below come from run release-1 (commit ddf43f8) unless a bench run is named. The RTL is frozen (commit c9cf58d).
+The figures below come from run release-1 (commit ddf43f8), the bench figures from its run `+test=workload`. The RTL is frozen (commit c9cf58d).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | size | about 50,000 placed cells and ten SRAMs; at most 100,000 cells | 89,013 placed cells without taps and fill, ten SRAMs (the specification's Size section gives the difference) | release-1 |
 | die area | at most 26,950 um2 | 26,943.4 um2 (229.932 x 117.180 um, fixed) | release-1 |
-| forward throughput | at least 1.0 sample per cycle | 1.0 | bench `+test=workload` |
-| forward latency | at most 10 cycles, fixed | 8 | bench `+test=workload` |
-| rank-one update | at most 256 cycles | 235 | bench `+test=workload` |
+| forward throughput | at least 1.0 sample per cycle | 1.0 | release-1 |
+| forward latency | at most 10 cycles, fixed | 8 | release-1 |
+| rank-one update | at most 256 cycles | 235 | release-1 |
 | bench runs against the model | all pass | 12 of 12 | release-1 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | release-1 |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches | release-1 |
