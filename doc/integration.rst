@@ -408,6 +408,6 @@ The views are written from the database of the leakage-recovery ECO (``eco/6_fin
 Known limitations
 -----------------
 
-- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Eleven further draws of the same deck on the same layout found no judged marker and brought the windows checked to about 229 (run record release-1). The other 47 were not checked. Most of them lie over the SRAM macros, which are black boxes in the GDS.
+- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. 23 further draws of the same deck on the same layout found no judged marker and brought the windows checked to about 243 (run record release-1). The other 33 were never drawn and not checked: 29 over the SRAM macros, which are black boxes in the GDS, and 4 at the south-east corner.
 - The SRAM macros have a typical timing view only. Every timing figure through them (set-up and hold at SS and FF, the Liberty views, the SRAM clock pins above), the power and the SRAM leakage are estimates. The constraints derate the macros by 10% to cover the missing corners.
 - Hold inside the block is +9.7 ps at FF in the handed-over database (+9.1 ps before the leakage-recovery ECO). Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.

@@ -92,6 +92,6 @@ The clock insertion delays of the ECO's database (``reports/clock_eco_6_final_fu
 Further DRC draws
 -----------------
 
-The sign-off run's DRC deck draws 56 of the die's 276 windows of 10 um. To check more of the die, ``signoff run signoff/grado_dpd_vt.toml --only drc --seed N -j 4`` ran on the ECO's GDS of run block-5, which holds the same layout as release-1's (above), once for each seed from 2 to 12. Each draw passed with 0 judged markers. Counted by the place of each window's cut layout (``flow/scripts/drc_windows.py``, an approximate count), the sign-off run's draw and these eleven together checked 229 of the 276 windows, and the last three draws added 4, 3 and 3 new ones.
+The sign-off run's DRC deck draws 56 of the die's 276 windows of 10 um. To check more of the die, ``signoff run signoff/grado_dpd_vt.toml --only drc --seed N -j 4`` ran on the ECO's GDS of run block-5, which holds the same layout as release-1's (above), once for each seed from 2 to 24. Each of the 23 draws passed with 0 judged markers. Counted by the place of each window's cut layout (``flow/scripts/drc_windows.py``, an approximate count), the sign-off run's draw and these 23 together checked 243 of the 276 windows. Seeds 2 to 12 reached 229 windows, and seeds 13 to 24 added only 14 more.
 
-The other 47 windows were not checked. Most of them lie over the SRAM macros, which have no layout in the kit and are black boxes in the GDS (over the capture memory in the south-west corner, the gain-table column, and the snapshot and matrix memories on the north edge), and the rest are scattered, chiefly along the south-east edge.
+The other 33 windows were never drawn and were not checked. 29 of them lie over the SRAM macros, which have no layout in the kit and are black boxes in the GDS (the capture memory in the south-west corner, the gain-table column, the path table, and the snapshot and matrix memories on the north edge), and 4 lie at the south-east corner.

@@ -20,7 +20,7 @@ Closed: every check of the sign-off tool, for the closed block and for its ECO, 
 
 Open:
 
-- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Eleven further draws of the same deck (`--only drc --seed 2` to `12`) on the same layout found no judged marker and brought the windows checked to about 229. The other 47 were not checked, most of them over the SRAM macros, which are black boxes in the GDS (run record release-1).
+- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. 23 further draws of the same deck (`--only drc --seed 2` to `24`) on the same layout found no judged marker and brought the windows checked to about 243. The other 33 were never drawn and not checked: 29 over the SRAM macros, which are black boxes in the GDS, and 4 at the south-east corner (run record release-1).
 - Every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
 - Hold inside the block is +9.7 ps at FF in the handed-over database (+9.1 ps before the leakage-recovery ECO). Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.
 
