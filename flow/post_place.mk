@@ -23,7 +23,7 @@ finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/grado_dpd.lef
 
-$(BUILD)/4_cts.hash: $(BUILD)/3_3_place.hash flow/scripts/cts.tcl flow/scripts/scan_ends.tcl flow/scripts/clock_report.tcl $(post_scripts) FORCE
+$(BUILD)/4_cts.hash: $(BUILD)/3_3_place.hash flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_order.tcl flow/scripts/scan_ends.tcl flow/scripts/clock_report.tcl $(post_scripts) FORCE
 	$(stamp)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash $(BUILD)/3_3_place.odb
@@ -89,6 +89,17 @@ clock-report: $(BUILD)/6_final.odb $(eco_dir)/6_final.odb
 	$(call clock_report,6_final.odb,shift,fast)
 	$(call clock_report,eco/6_final.odb,func,slow)
 	$(call clock_report,eco/6_final.odb,func,fast)
+	$(call clock_report,eco/6_final.odb,shift,slow)
+	$(call clock_report,eco/6_final.odb,shift,fast)
+	$(MAKE) --no-print-directory clock-report-lowered
+
+# the slew check must fail on the closed block with the limit lowered to 20 ps
+.PHONY: clock-report-lowered
+clock-report-lowered: $(BUILD)/6_final.odb
+	CLOCK_REPORT_LIMIT=20 CLOCK_REPORT_DB=6_final.odb CLOCK_REPORT_MODE=func CLOCK_REPORT_CORNER=slow \
+	  $(openroad) flow/scripts/clock_report.tcl > $(BUILD)/logs/clock_lowered.log 2>&1 && status=0 || status=$$?; \
+	grep 'clock-tree pins over' $(BUILD)/logs/clock_lowered.log; \
+	test $$status -eq 1 && grep -q 'over the 20 ps limit' $(BUILD)/logs/clock_lowered.log
 
 # the closed block and its leakage-recovery eco are judged one after the other, since with --record both
 # runs write runs/signoff.csv. Either verdict fails the target, once both have run. SIGNOFF_ARGS=--record

@@ -37,6 +37,13 @@ proc set_max_transition {args} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/flow/constraints/$mode.sdc
+
+# a lowered limit, to see the check fail
+if {[info exists ::env(CLOCK_REPORT_LIMIT)]} {
+  foreach clock [all_clocks] {
+    dict set clock_path_limits [get_name $clock] $::env(CLOCK_REPORT_LIMIT)
+  }
+}
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 

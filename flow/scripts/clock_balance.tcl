@@ -1,0 +1,289 @@
+set balance_tolerance 10.0
+set gate_move_sinks 400
+set outlier_distance 40.0
+
+proc clock_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# registers below a clock net, through buffers and clock gates
+proc registers_below {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [clock_loads $current] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isSequential]} {
+        lappend registers $inst
+      } elseif {![$master isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# a buffer beside the driver of a tree net, so that the long wire to a far pin hangs on a buffer of its
+# own and not on the tree net
+proc feed_buffer {name source pin} {
+  global block clock_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [[[$source getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# tree nets whose loads see more slew at SS than the tree is built to get a stronger driver
+set tree_slew 70.0
+set stronger {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set upsized 0
+foreach round {1 2} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $stronger $master]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $tree_slew} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+      incr upsized
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "tree buffers upsized for slew: $upsized"
+
+# the root net: the first net after the port buffers that branches
+set root [[$block findBTerm clk] getNet]
+while {[llength [clock_loads $root]] == 1} {
+  set root [[[[lindex [clock_loads $root] 0] getInst] findITerm Y] getNet]
+}
+
+# leaf nets by their clock gate, or by the root for the ungated tree
+set leaves [dict create]
+set nets [list [list $root root]]
+while {[llength $nets]} {
+  set nets [lassign $nets entry]
+  lassign $entry net owner
+  set has_registers 0
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend nets [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+    } elseif {[$master isSequential]} {
+      set has_registers 1
+    } elseif {[string match BUF* [$master getName]]} {
+      lappend nets [list [[$inst findITerm Y] getNet] $owner]
+    }
+  }
+  if {$has_registers && [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    dict lappend leaves $owner $net
+  }
+}
+
+# a register far from its leaf buffer moves to the nearest leaf buffer of the same gate. The builder's
+# clusters can take in a few registers 100 um away, whose clock pins then see the worst slew of the tree.
+set moved 0
+set limit [expr {$outlier_distance * $dbu}]
+dict for {owner nets} $leaves {
+  foreach net $nets {
+    set buffer [[$net getFirstOutput] getInst]
+    foreach iterm [clock_loads $net] {
+      set register [$iterm getInst]
+      if {![[$register getMaster] isSequential] || [distance $register $buffer] <= $limit} continue
+      set best $net
+      set best_distance [distance $register $buffer]
+      foreach other $nets {
+        set candidate [[$other getFirstOutput] getInst]
+        if {[distance $register $candidate] < $best_distance} {
+          set best $other
+          set best_distance [distance $register $candidate]
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+}
+puts "registers moved to a nearer leaf buffer: $moved"
+estimate_parasitics -placement
+
+# arrivals once; a move or a trim shifts every register below it by the change at its input
+set registers [registers_below $root]
+set arrival [dict create]
+foreach register $registers {
+  dict set arrival $register [pin_arrival $register CLK]
+}
+proc mean_arrival {group} {
+  global arrival
+  set sum 0.0
+  foreach register $group {
+    set sum [expr {$sum + [dict get $arrival $register]}]
+  }
+  return [expr {$sum / [llength $group]}]
+}
+proc shift_arrival {group delta} {
+  global arrival
+  foreach register $group {
+    dict set arrival $register [expr {[dict get $arrival $register] + $delta}]
+  }
+}
+set start_mean [mean_arrival $registers]
+
+# the reference: the deepest gated tree, with its gate on the root net
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set reference 0.0
+set gate_feeds 0
+set feed_delay 25.0
+set root_arrival [net_arrival $root]
+foreach gate $gates {
+  set group [registers_below [[$gate findITerm GCLK] getNet]]
+  dict set gated $gate $group
+  set mean [expr {[mean_arrival $group] - ([pin_arrival $gate CLK] - $root_arrival) + $feed_delay}]
+  if {$mean > $reference} {
+    set reference $mean
+    set reference_gate $gate
+  }
+}
+puts [format "deepest gated tree: %s, %.1f ps mean with its gate on the root net" [$reference_gate getName] $reference]
+
+# large gated trees: the gate moves up its own path, behind a buffer of its own, to the highest net that keeps
+# the mean at the reference
+foreach gate $gates {
+  set group [dict get $gated $gate]
+  if {[llength $group] < $gate_move_sinks} continue
+  set pin [$gate findITerm CLK]
+  set old [$pin getNet]
+  set path [list $old]
+  set net $old
+  while {$net ne $root} {
+    set net [[[$net getFirstOutput] getInst] findITerm A]
+    set net [$net getNet]
+    set path [linsert $path 0 $net]
+  }
+  set before [mean_arrival $group]
+  foreach net $path {
+    if {$net eq $old} break
+    set delta [expr {[net_arrival $net] + $feed_delay - [pin_arrival $gate CLK]}]
+    if {$before + $delta >= $reference - $balance_tolerance} {
+      feed_buffer clkbuf_gate_[incr gate_feeds] $net $pin
+      shift_arrival $group $delta
+      puts [format "%s (%d registers) moved from %s to %s, mean %.1f to about %.1f ps" [$gate getName] [llength $group] \
+        [$old getName] [$net getName] $before [expr {$before + $delta}]]
+      break
+    }
+  }
+}
+
+# buffers left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {![llength [clock_loads $net]] && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}
+
+# the reference as built
+estimate_parasitics -placement
+foreach register $registers {
+  dict set arrival $register [pin_arrival $register CLK]
+}
+set reference [mean_arrival [dict get $gated $reference_gate]]
+puts [format "reference after the moves: %.1f ps" $reference]
+
+# delay chains that the builder added to match the old deepest tree lose buffers from their head while
+# the registers behind them stay at the reference
+set heads {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf* [$inst getName]]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match delaybuf* [[$driver getInst] getName]]} continue
+  lappend heads [list $inst [pin_arrival $inst A]]
+}
+set trimmed 0
+foreach entry [lsort -real -index 1 $heads] {
+  set inst [lindex $entry 0]
+  while {$inst ne ""} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set group [registers_below $output]
+    set step [expr {[pin_arrival $inst Y] - [pin_arrival $inst A]}]
+    if {[mean_arrival $group] - $step < $reference - $balance_tolerance} break
+    set next ""
+    foreach iterm [clock_loads $output] {
+      if {[string match delaybuf* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+      $iterm disconnect
+      $iterm connect $input
+    }
+    shift_arrival $group [expr {-$step}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr trimmed
+    set inst $next
+  }
+}
+estimate_parasitics -placement
+foreach register $registers {
+  dict set arrival $register [pin_arrival $register CLK]
+}
+puts [format "delay buffers removed: %d, mean register arrival %.1f ps before, %.1f ps after" $trimmed $start_mean \
+  [mean_arrival $registers]]
