@@ -46,13 +46,21 @@ The stages after detailed placement build the clock trees, route the block and w
 Clock tree
 ----------
 
-``clk`` enters on the west edge and ``hclk`` on the north edge. Each is built as one register tree of ``BUFx12f_ASAP7_75t_L`` buffers, clustered at up to 24 sinks within 40 um, with the clock gates of the units as sinks of the ungated tree and each gated clock as a tree of its own. The trees carry no non-default routing rule. With the builder's default double spacing on their root nets, the 64 gated trees of the capture buffer, whose roots lie close together near the south edge, left spacing markers that detailed routing did not clear. The tree builder estimates its wires with the resistance and capacitance of M5 (19 ohm per um) rather than the platform's clock default (51 ohm per um), because the clock nets are routed on M4 to M7, and the default, which lies near the values of M2 and M3, overstates their resistance almost threefold.
+``clk`` enters on the west edge and ``hclk`` on the north edge. The tree stage builds both trees to the plan of the implementation manual (Clock tree plan) and then stitches the scan chains again in the order of the tree. In order:
 
-The ten SRAM clock pins are taken off the clock net before the tree is built. Left on it, they would form a macro tree of their own, balanced apart from the flops, and the difference between the two latencies would have to be made up by hold buffers on the SRAM inputs or would cost setup on the gain-table read. After the tree is built, each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock pin, driven from the net that feeds the nearest leaf buffer of the register tree. The SRAM is thereby clocked at about the latency of the flops around it, and no leaf carries the 25 fF of an SRAM clock pin on top of its flops.
+#. The ten SRAM clock pins are taken off the clock net. Left on it, they would form a tree of their own, balanced apart from the registers.
+#. ``clock_tree_synthesis`` builds the register trees: leaves of up to 40 registers within 50 um on ``BUFx16f_ASAP7_75t_L``, tree and root buffers ``BUFx12f_ASAP7_75t_L``, the clock gates as sinks of the ungated tree in clusters of up to 8 within 40 um, each gated clock as a tree of its own, no dummy loads and no non-default rule. With the builder's default double spacing on their root nets, the 64 gated trees of the capture buffer, whose roots lie close together near the south edge, left spacing markers that detailed routing did not clear. The builder estimates its wires with the resistance and capacitance of M5 (19 ohm per um) rather than the platform's clock default (51 ohm per um), because the clock nets are routed on M4 to M7.
+#. A ``BUFx12f_ASAP7_75t_L`` goes in at each clock pin, because the builder leaves the wire from the port to its root buffer on the outside driver (``BUFx2_ASAP7_75t_R``), which cannot carry it. The functional constraints are read again with ``::clock_tree_built`` set, so that the port delays count from the mean arrival at the registers. Every later stage sets the variable before it reads the constraints.
+#. ``clock_balance.tcl`` splits any tree net whose loads see more than 70 ps of slew at SS (its farther half of loads moves to a copy of the driver beside them), moves registers that lie more than 40 um from their leaf buffer to the nearest leaf of the same gate, moves the gates of the four trees of 400 registers or more up their own paths behind a buffer each, and removes delay buffers from the head of each delay chain while the registers behind it stay within 10 ps of the reference. The reference is the mean arrival of the deepest gated tree (the engine clock) with its gate on the root net.
+#. Each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock pin, fed from the net of the ungated tree that best gives the lead of the next section. The nets tried have a pin within 40 um of the clock pin, or within 20 um of the nearest where none is that close, so that no long wire loads the feed net. The four nets whose estimate comes nearest are connected in turn and timed, and the best is kept. The SRAM feeds load the ungated tree, so the delay chains are trimmed once more after them.
+#. ``scan_order.tcl`` stitches the chains in the order of the tree, and ``scan_ends.tcl`` moves a chain end that lies more than 15 ps from the mean arrival of the sample-interface registers, as the implementation manual describes.
 
-The tree builder leaves the wire from each clock port to its root buffer on the port, where the outside driver (``BUFx2_ASAP7_75t_R``) cannot carry it. A ``BUFx12f_ASAP7_75t_L`` is therefore inserted at each clock pin once the tree is built.
+SRAM clock lead
+---------------
 
-With the tree in place, ``::clock_tree_built`` is set and the functional constraints are read again, so that the port delays count from the mean arrival at the registers. Every later stage sets the variable before it reads the constraints.
+Every SRAM input has 50 ps of hold at every corner in the typical-only view, more than a flop's clock-to-output at FF. A hold check on an SRAM input at FF needs the data to arrive 50 ps after the SRAM's clock edge, plus the 8 ps of hold uncertainty and the 10 ps of repair margin. The shortest launch from a flop beside the SRAM takes about 30 ps of clock-to-output and 5 ps of wire at FF, so with the SRAM clocked with its flops about 50 + 8 + 10 - 35 = 33 ps are missing, which in release 1.0 cost 135 hold buffers on 193 SRAM input pins. The SRAM clock therefore leads the mean arrival of the registers that launch into it by about 30 ps at FF. The tree's delays at SS are 1.6 times those at FF (mean insertion delay 340 against 208 ps on the tree-stage estimate), so the lead is set as 50 ps at SS.
+
+The lead costs setup on the address, write-data and enable paths into the SRAM at SS and gives the same amount to its read path. The tree stage prints the lead that each SRAM reached and the worst slack after the leads. Where the nets near an SRAM cannot give the full lead, or setup cannot give it, the hold repair covers the rest with buffers, and the record of the run counts them.
 
 Repair
 ------

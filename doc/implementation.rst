@@ -279,7 +279,66 @@ Scan replacement runs after the floorplan, because the core is sized on the netl
 
 With 12,496 flops the compute chains hold 1,550 or 1,551 flops and the fabric chain 91, so a full load takes 15.5 us at the 100 MHz shift clock. No chain mixes clocks. The first stage of every synchroniser is stitched directly ahead of its own second stage, so no chain ends on a first stage, and the only scan input that a first stage drives is that of its own second stage. ``scan_out`` is tied low in the RTL, and the stitching moves each port onto the last QN of its chain and removes the tie.
 
+This order by location serves placement only. Once the clock tree stands, the tree stage stitches every chain again in the order of the tree (``flow/scripts/scan_order.tcl``), so that neighbours in a chain share a leaf wherever they can. A chain that follows location crosses from one gated branch to another at almost every row, and two branches that part near the root differ at FF by the 5% early and late derates of their unshared tree, about 20 ps, which is more than the clock-to-output of a flop leaves over its hold time, the 8 ps of uncertainty and the 10 ps of repair margin. Two flops on one leaf have about 17 ps of hold slack on SI at FF with no buffer.
+
+The tree order is depth-first from each clock port through buffers and clock gates. Within a leaf the flops follow the nearest neighbour from the one nearest the end of the previous leaf. Sibling leaves are ordered so that a hop between leaves goes from a later clock to an earlier one where the estimate allows. The order of ``clk`` is cut into eight chains of nearly equal length, and the fabric chain is ordered the same way. Every hop between two leaves is then accepted by its hold slack on the scan input at FF and at SS, as the timer gives it with the derates and pessimism removal of sign-off, and must reach the 10 ps margin without a buffer. Where a hop falls short, up to three other choices of the last flop of one leaf and the first of the next are tried and the best is kept. Synchroniser pairs stay together, the ports and their buffers stay, and the script stops if a scan flop is on no chain or on two, or if a chain does not run from its ``scan_in`` to its ``scan_out``. Shift runs at 10 ns, so the longer scan wires of the tree order cost no setup that matters.
+
 The first and last flop of each chain are port registers, so sign-off holds their clock arrival within 5% of the period of the mean arrival of all port registers. The west strips begin in the RLS lane, whose gated clock arrives about 80 ps before the sample registers, so every compute chain but one began there. Once the clock tree is built, an end flop more than 15 ps from the mean arrival of the sample-interface registers is therefore replaced by the nearest flop of the same chain that lies within 10 ps of it (``flow/scripts/scan_ends.tcl``). The replacement leaves its place to a direct link between its two neighbours, and only scan inputs are reconnected. Synchroniser stages are never moved.
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+The ``clk`` tree has 12,405 register clock pins, 71 clock gates and ten SRAM clock pins on a die of 229.9 by 117.2 um, and ``clk`` enters mid-west. Only 2,933 registers are ungated. The others sit behind the clock gates of the units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated clock
+     - registers
+   * - ``u_rls.engine_clk``
+     - 4,491
+   * - ``u_regressor.gated_clk``
+     - 1,682
+   * - ``u_table_builder.gated_clk``
+     - 543
+   * - ``u_rls.commit_clk``
+     - 433
+   * - ``u_regressor.beam_clk``, ``sum_clk``, ``settings_clk``
+     - 144, 86, 45
+   * - 64 entries of the capture buffer
+     - 32 each
+
+The insertion delay is set by the deepest branch, because every other branch is delayed to match it. The tree builder hangs the clock gates on a tree of their own and balances the ungated registers against it with chains of delay buffers. In release 1.0 that put the engine gate three levels down the gate tree, under five levels of its own, and nine delay buffers (141 ps at SS) in front of the ungated registers, for 433 ps of mean insertion delay and 110 ps of spread at SS (run diagnosis-1).
+
+The plan starts from the engine tree, the largest. Its 4,491 registers span about 160 by 40 um. In leaves of up to 40 registers within 50 um it needs about 115 leaf buffers, and the builder halves its area until no branch drives more than 15 of them, which takes three levels above the leaves. With the buffers of this kit at SS (about 19 ps for the port buffer, 25 ps for each of the two long-wire buffers to the root, 25 to 30 ps for a tree level and 30 ps for ``ICGx1``), the engine branch with its gate on the root net comes to about 75 ps to the root, 25 ps for a buffer in front of the gate, 30 ps for the gate and five stages of about 30 ps below it, or about 280 ps, and to about 320 to 335 ps with the 5% late derate and the leaf wires. Every other branch can be brought down to that reference, because each is shallower and is delayed today only by delay buffers and by the depth of the gate tree. The mean insertion delay at SS is therefore planned at about 340 ps, against the target of 360 ps, and the spread at about 60 ps: about 40 ps of skew within a branch between its nearest and farthest leaves, and 10 ps either way of balancing tolerance between branches.
+
+The tree is built to that plan in the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - choice
+   * - leaves
+     - up to 40 registers within 50 um, on ``BUFx16f_ASAP7_75t_L``
+   * - tree and root buffers
+     - ``BUFx12f_ASAP7_75t_L``. A tree net whose loads see more than 70 ps of slew at SS is split, and its farther half of loads moves to a copy of its driver beside them
+   * - clock gates
+     - clustered by 8 within 40 um on the gate tree
+   * - dummy loads
+     - none
+   * - wires
+     - estimated with the resistance and capacitance of M5 and routed on M4 to M7, with no non-default rule
+   * - gated trees of 400 registers or more
+     - the gate moves up its own path, behind a ``BUFx12f`` of its own beside the driver, to the highest net that keeps its mean arrival within 10 ps of the reference
+   * - delay chains
+     - buffers are removed from the head of each chain while the registers behind it stay within 10 ps of the reference, once after the gates move and once more after the SRAM feeds are in
+   * - registers far from their leaf
+     - a register more than 40 um from its leaf buffer moves to the nearest leaf buffer of the same gate
+
+The leaves of 40 on a ``BUFx16f`` need one level fewer than the 24 on a ``BUFx12f`` of release 1.0. The builder's dummy loads (391 inverters in release 1.0) only balance capacitance between branches and draw power on every edge. The builder's clusters can take in a few registers 100 um away, whose clock pins then see the worst slew of the tree, which is why far registers move.
+
+The constraints limit the slew on every clock path to 85 ps (``set_max_transition -clock_path``). The specification holds register clock pins to 60 ps at TT, and at SS a buffer's output transition is 1.42 times that at TT for the same input slew and load (``BUFx16f_ASAP7_75t_L``, Liberty of both corners), so the limit is 60 ps times 1.42. Sign-off's electrical check reads the limit in every mode and corner, and ``clock_report.tcl`` measures it at every tree pin of the final layout. The tree is built to 70 ps at SS on estimated parasitics, because extraction of the routed block gave up to 7% more slew than the estimates on long nets (run post_trial) and the leaves of the routed tree see a little more wire than the estimate.
 
 The Vt plan is set in the stage settings from the start:
 

@@ -21,11 +21,13 @@ proc registers_below {net} {
     foreach iterm [clock_loads $current] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[string match ICG* [$master getName]]} {
+      if {[$master isBlock]} {
+        continue
+      } elseif {[string match ICG* [$master getName]]} {
         lappend nets [[$inst findITerm GCLK] getNet]
       } elseif {[$master isSequential]} {
         lappend registers $inst
-      } elseif {![$master isBlock]} {
+      } else {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -69,28 +71,58 @@ proc feed_buffer {name source pin} {
   return $buffer
 }
 
-# tree nets whose loads see more slew at SS than the tree is built to get a stronger driver
+# a tree net whose loads see more slew at SS than the tree is built to is split: the farther half of its
+# loads moves to a copy of its driver beside them. A stronger driver alone would slow the net above it.
 set tree_slew 70.0
-set stronger {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set upsized 0
+set split 0
 foreach round {1 2} {
   foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $stronger $master]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set loads [clock_loads $output]
     set worst 0.0
     foreach pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    if {$worst > $tree_slew} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-      incr upsized
+    if {$worst <= $tree_slew || [llength $loads] < 4} continue
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    lassign [$inst getLocation] driver_x driver_y
+    set driver_position [expr {$axis ? $driver_y : $driver_x}]
+    set order {}
+    foreach iterm $loads {
+      lappend order [list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $driver_position)}]]
+    }
+    set far [lrange [lsort -real -index 1 $order] [expr {[llength $order] / 2}] end]
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split]
+    set net [odb::dbNet_create $block clknet_split_$split]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    incr split
   }
   estimate_parasitics -placement
 }
-puts "tree buffers upsized for slew: $upsized"
+puts "tree nets split for slew: $split"
 
 # the root net: the first net after the port buffers that branches
 set root [[$block findBTerm clk] getNet]
@@ -249,41 +281,51 @@ set reference [mean_arrival [dict get $gated $reference_gate]]
 puts [format "reference after the moves: %.1f ps" $reference]
 
 # delay chains that the builder added to match the old deepest tree lose buffers from their head while
-# the registers behind them stay at the reference
-set heads {}
-foreach inst [$block getInsts] {
-  if {![string match delaybuf* [$inst getName]]} continue
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match delaybuf* [[$driver getInst] getName]]} continue
-  lappend heads [list $inst [pin_arrival $inst A]]
-}
-set trimmed 0
-foreach entry [lsort -real -index 1 $heads] {
-  set inst [lindex $entry 0]
-  while {$inst ne ""} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set group [registers_below $output]
-    set step [expr {[pin_arrival $inst Y] - [pin_arrival $inst A]}]
-    if {[mean_arrival $group] - $step < $reference - $balance_tolerance} break
-    set next ""
-    foreach iterm [clock_loads $output] {
-      if {[string match delaybuf* [[$iterm getInst] getName]]} {
-        set next [$iterm getInst]
-      }
-      $iterm disconnect
-      $iterm connect $input
-    }
-    shift_arrival $group [expr {-$step}]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr trimmed
-    set inst $next
+# the registers behind them stay at the reference. The srams' feeds load the ungated tree afterwards, so the
+# tree stage trims once more once they are in.
+proc trim_delay_chains {} {
+  global block registers arrival reference balance_tolerance
+  estimate_parasitics -placement
+  foreach register $registers {
+    dict set arrival $register [pin_arrival $register CLK]
   }
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf* [[$driver getInst] getName]]} continue
+    lappend heads [list $inst [pin_arrival $inst A]]
+  }
+  set trimmed 0
+  foreach entry [lsort -real -index 1 $heads] {
+    set inst [lindex $entry 0]
+    while {$inst ne ""} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      set group [registers_below $output]
+      set step [expr {[pin_arrival $inst Y] - [pin_arrival $inst A]}]
+      if {[mean_arrival $group] - $step < $reference - $balance_tolerance} break
+      set next ""
+      foreach iterm [clock_loads $output] {
+        if {[string match delaybuf* [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+        }
+        $iterm disconnect
+        $iterm connect $input
+      }
+      shift_arrival $group [expr {-$step}]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr trimmed
+      set inst $next
+    }
+  }
+  estimate_parasitics -placement
+  foreach register $registers {
+    dict set arrival $register [pin_arrival $register CLK]
+  }
+  return $trimmed
 }
-estimate_parasitics -placement
-foreach register $registers {
-  dict set arrival $register [pin_arrival $register CLK]
-}
-puts [format "delay buffers removed: %d, mean register arrival %.1f ps before, %.1f ps after" $trimmed $start_mean \
-  [mean_arrival $registers]]
+set start_trimmed [trim_delay_chains]
+puts [format "delay buffers removed: %d, mean register arrival %.1f ps before, %.1f ps after" $start_trimmed \
+  $start_mean [mean_arrival $registers]]

@@ -133,7 +133,7 @@ foreach entry $sram_clocks {
   dict set sram_targets $inst [list $target $launch]
   incr index
 }
-estimate_parasitics -placement
+puts "delay buffers removed after the sram feeds: [trim_delay_chains]"
 dict for {inst entry} $sram_targets {
   lassign $entry target launch
   set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
