@@ -158,6 +158,22 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0
      - 0 router markers, 0 deck markers judged
      - 16,146 (63.4%)
+   * - :doc:`diagnosis-1`
+     - reads release-1's databases: hold buffers by end pin and cause, the tree by level, power by group
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`cts-1`
+     - tree stage alone on release-1's placement: tree settings, gate moves and delay-chain trims, SRAM lead, scan order
+     - -1.2 (estimate)
+     - -1.7
+     - +4.9 at FF (estimate), 1,057 hold buffers
+     - 
+     - 
+     - 
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 

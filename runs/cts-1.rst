@@ -111,6 +111,13 @@ The flow's tree stage (``cts.tcl`` with ``clock_balance.tcl``, the SRAM lead and
      - 76.6
      - 1,295
 
+   * - cts6
+     - tree nets over 70 ps split instead of upsized; delay chains trimmed again after the SRAM feeds
+     - 314.9 / 335.1 / 366.1
+     - 51.2
+     - 72.2
+     - 1,057
+
 In cts1 the SRAM feeds hung long wires on the upper tree (180 ps of slew at one SRAM buffer's input), which slowed every branch below them. In cts3 each SRAM clock pin carried a wire of up to 100 um from a buffer beside the feed net's driver (283 ps of slew at the matrix memory). cts5 is the code of commit f2220ba.
 
 .. code-block:: text
@@ -125,6 +132,23 @@ In cts1 the SRAM feeds hung long wires on the upper tree (180 ps of slew at one 
    slow: setup wns -1.2 ps, tns -1.7 ps, hold wns 16.6 ps, tns 0.0 ps
    fast: setup wns 280.4 ps, tns 0.0 ps, hold wns 4.5 ps, tns 0.0 ps
 
-The SRAM leads reached 34 to 50 ps at SS for seven SRAMs, 11 ps for the path memory and none for one gain table bank (``u_gain_t0_b0``, 15 ps late), whose nearby nets could not give it.
+In cts5 the seven upsized tree buffers slowed the nets above them, so one engine branch of 408 registers arrived 25 ps after its siblings, and the SRAM feeds loaded the ungated tree after its delay chain had been trimmed, which left 291 registers of ``u_control`` near the north edge above 365 ps. cts6 (commit c9b3583) splits such nets instead, and trims the delay chains once more after the SRAM feeds:
 
-Open after cts5: the spread is 75.3 ps against the target of 70 ps. 291 registers lie above 365 ps, nearly all in ``u_control`` (the AHB bridge's payload and acknowledge registers near the north edge), on a branch of the ungated tree that has no delay buffers to remove. The SRAM lead is partial for two SRAMs. The hold buffers of the tree stage vary by several hundred between runs that differ only in the SRAM feeds, and their end pins have not been traced on cts5.
+.. code-block:: text
+
+   tree nets split for slew: 5
+   reference after the moves: 334.4 ps
+   delay buffers removed: 17, mean register arrival 399.6 ps before, 339.4 ps after
+   delay buffers removed after the sram feeds: 4
+   scan order: scan inputs below 10 ps of hold: 4 at ff, 2 at ss, of them chain heads 2 at ff, 2 at ss
+   [INFO RSZ-0046] Found 695 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1057 hold buffers.
+   slow: setup wns -1.2 ps, tns -1.7 ps, hold wns 16.9 ps, tns 0.0 ps
+   fast: setup wns 312.5 ps, tns 0.0 ps, hold wns 4.9 ps, tns 0.0 ps
+   clk     12405        0    314.9    335.1    366.1    51.2   277 to 347  13963    72.2   none  clkbuf_leaf_12_clk_regs/A
+
+The SRAM leads in cts6 reached 28 to 71 ps at SS for nine SRAMs. One gain table bank (``u_gain_t0_b0``) reached 3 ps, because no ungated net within reach of its clock pin is early enough.
+
+On cts5, ``hold_trace.tcl`` at FF on estimated parasitics traced the 1,295 buffers to 1,033 chains: 770 end on logic inputs, 242 on flop D inputs, 11 on scan inputs and 10 on SRAM inputs (those of the two SRAMs without their lead). By cause, 697 lie between registers behind two different clock gates and 189 start at input ports, which the constraints time with a minimum input delay of 0 ps. Moving the large gates up the tree lengthens the unshared clock paths between gated branches, which the derates then count against hold.
+
+Open after cts6: the lead of ``u_gain_t0_b0``, and the hold buffers between gated branches, which this tree does not reduce. Nothing was routed from cts6 itself. Its code is the flow of the full runs.
