@@ -1,8 +1,9 @@
-# hold ECO on the routed database, against the parasitics extracted from its wires. Global routing repairs hold
-# on estimated parasitics; on block-3 extraction then left one SRAM address pin 1.9 ps short at FF. Two
-# sessions: HOLD_ECO_STEP=extract writes the SPEF (extraction drops the router's patches from the database in
-# memory, so that session writes no database), and HOLD_ECO_STEP=repair reads it, buffers the endpoints below
-# the margin, routes the changed nets again and writes 5_3_hold.odb.
+# timing ECO on the routed database, against the parasitics extracted from its wires. Global routing repairs
+# on estimated parasitics; on block-3 extraction then left one SRAM address pin 1.9 ps short at FF, and on run
+# full-2 it left setup at SS 12.8 ps, 3 ps under release 1.0's. Two sessions: HOLD_ECO_STEP=extract writes the
+# SPEF (extraction drops the router's patches from the database in memory, so that session writes no database),
+# and HOLD_ECO_STEP=repair reads it, swaps cells on the setup paths below their margin to faster ones of the same
+# footprint, buffers the hold endpoints below theirs, routes the changed nets again and writes 5_3_hold.odb.
 set ::clock_tree_built 1
 set input 5_2_route.odb
 source [file join [file dirname [info script]] open.tcl]
@@ -32,27 +33,42 @@ proc setup_wns {} {
 # inside a chip, hold at the block's inner endpoints can read a few ps less than in the block alone. The
 # leakage-recovery ECO keeps the same 10 ps guard on hold.
 set hold_eco_margin 10
+# setup aims 20 ps above zero at SS: the swaps are timed on the extracted wires, and the hold buffers that follow
+# load some of the same nets. The figure to keep is release 1.0's +15.6 ps.
+set setup_eco_margin 20
 report_corners start
-set start_setup [setup_wns]
-if {[hold_wns] >= $hold_eco_margin} {
-  puts "hold at FF is [format %.1f [hold_wns]] ps, at or above the margin of $hold_eco_margin ps: no change"
+if {[hold_wns] >= $hold_eco_margin && [setup_wns] >= $setup_eco_margin} {
+  puts "hold at FF is [format %.1f [hold_wns]] ps and setup at SS [format %.1f [setup_wns]] ps, at or above\
+    their margins of $hold_eco_margin ps and $setup_eco_margin ps: no change"
   write_db $build/5_3_hold.odb
   exit
 }
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
 
 # masters before the repair, by instance
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
-# rvt buffers alone, as in the routing stage's hold repair
+# the repairs swap masters, which the router's callback must see
 global_route -start_incremental
-set_dont_use [list *_ASAP7_75t_L *_ASAP7_75t_SL]
-repair_timing -hold -verbose -hold_margin $hold_eco_margin -max_utilization 80
-unset_dont_use [list *_ASAP7_75t_L *_ASAP7_75t_SL]
-set_dont_use $dont_use_cells
+
+# setup: faster cells of the same footprint (a Vt swap, mostly LVT to SLVT), no new buffer and no cell moved
+if {[setup_wns] < $setup_eco_margin} {
+  report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1
+  repair_timing -setup -setup_margin $setup_eco_margin -match_cell_footprint -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal -skip_size_down -verbose -max_utilization 80
+  report_corners "after setup repair"
+}
+set start_setup [setup_wns]
+
+# hold: rvt buffers alone, as in the routing stage's hold repair
+if {[hold_wns] < $hold_eco_margin} {
+  report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
+  set_dont_use [list *_ASAP7_75t_L *_ASAP7_75t_SL]
+  repair_timing -hold -verbose -hold_margin $hold_eco_margin -max_utilization 80
+  unset_dont_use [list *_ASAP7_75t_L *_ASAP7_75t_SL]
+  set_dont_use $dont_use_cells
+}
 report_corners "after repair, new nets unextracted"
 if {[setup_wns] < min($start_setup, 0.0)} {
   error "the hold repair cost setup slack: [format %.1f [setup_wns]] ps against [format %.1f $start_setup] ps"
