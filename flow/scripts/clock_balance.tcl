@@ -72,57 +72,94 @@ proc feed_buffer {name source pin} {
 }
 
 # a tree net whose loads see more slew at SS than the tree is built to is split: the farther half of its
-# loads moves to a copy of its driver beside them. A stronger driver alone would slow the net above it.
-set tree_slew 70.0
+# loads moves to a copy of its driver beside them. A stronger driver alone would slow the net above it. A net
+# with a single buffer as its load, such as that of a clock gate to the root of its tree, has that buffer moved
+# beside its driver instead, so that the long wire hangs on the buffer. The aim is 8 ps under the clock-path
+# limit of the constraints (implementation manual, Clock tree plan), and the rounds go on until no net is over.
+set tree_slew 55.0
 set split 0
-foreach round {1 2} {
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    set loads [clock_loads $output]
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+proc split_slow_nets {} {
+  global block tree_slew split dbu
+  set moved 0
+  set before $split
+  foreach round {1 2 3 4 5 6} {
+    set changed 0
+    set left 0
+    foreach inst [$block getInsts] {
+      set master_name [[$inst getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        set out Y
+      } elseif {[string match ICG* $master_name]} {
+        set out GCLK
+      } else {
+        continue
+      }
+      set output [[$inst findITerm $out] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      set loads [clock_loads $output]
+      set worst 0.0
+      foreach pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $tree_slew} continue
+      incr left
+      if {[llength $loads] == 1} {
+        set load [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$load getMaster] getName]] && [distance $load $inst] > 2 * $dbu} {
+          lassign [$inst getLocation] x y
+          $load setLocation $x $y
+          incr moved
+          incr changed
+          incr left -1
+        }
+        continue
+      }
+      if {$out ne "Y" || [llength $loads] < 4} {
+        puts "tree net [$output getName] of [$inst getName]: [format %.1f $worst] ps at SS, not split"
+        continue
+      }
+      incr left -1
+      set xs {}
+      set ys {}
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      lassign [$inst getLocation] driver_x driver_y
+      set driver_position [expr {$axis ? $driver_y : $driver_x}]
+      set order {}
+      foreach iterm $loads {
+        lappend order [list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $driver_position)}]]
+      }
+      set far [lrange [lsort -real -index 1 $order] [expr {[llength $order] / 2}] end]
+      set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split]
+      set net [odb::dbNet_create $block clknet_split_$split]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm Y] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $far {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      $copy setPlacementStatus PLACED
+      incr split
+      incr changed
     }
-    if {$worst <= $tree_slew || [llength $loads] < 4} continue
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    lassign [$inst getLocation] driver_x driver_y
-    set driver_position [expr {$axis ? $driver_y : $driver_x}]
-    set order {}
-    foreach iterm $loads {
-      lappend order [list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $driver_position)}]]
-    }
-    set far [lrange [lsort -real -index 1 $order] [expr {[llength $order] / 2}] end]
-    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split]
-    set net [odb::dbNet_create $block clknet_split_$split]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $net
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    incr split
+    estimate_parasitics -placement
+    if {!$changed} break
   }
-  estimate_parasitics -placement
+  return "[expr {$split - $before}] nets split, $moved buffers moved beside their driver, $left nets left over"
 }
-puts "tree nets split for slew: $split"
+puts "tree nets over $tree_slew ps at SS: [split_slow_nets]"
 
 # the root net: the first net after the port buffers that branches
 set root [[$block findBTerm clk] getNet]

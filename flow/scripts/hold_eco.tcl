@@ -37,9 +37,13 @@ set hold_eco_margin 10
 # load some of the same nets. The figure to keep is release 1.0's +15.6 ps.
 set setup_eco_margin 20
 report_corners start
-if {[hold_wns] >= $hold_eco_margin && [setup_wns] >= $setup_eco_margin} {
+proc electrical {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+puts "pins over a slew or capacitance limit: [electrical]"
+if {[hold_wns] >= $hold_eco_margin && [setup_wns] >= $setup_eco_margin && [electrical] == 0} {
   puts "hold at FF is [format %.1f [hold_wns]] ps and setup at SS [format %.1f [setup_wns]] ps, at or above\
-    their margins of $hold_eco_margin ps and $setup_eco_margin ps: no change"
+    their margins of $hold_eco_margin ps and $setup_eco_margin ps, and no pin is over a limit: no change"
   write_db $build/5_3_hold.odb
   exit
 }
@@ -51,6 +55,15 @@ foreach inst [$block getInsts] {
 }
 # the repairs swap masters, which the router's callback must see
 global_route -start_incremental
+
+# electrical: on full-2 the extracted wires put 19 pins on the nets of three SDFHx1 outputs over the libraries'
+# 320 ps slew limit at SS (up to 384 ps, against 216 ps on the placement estimate), so the repair of the other
+# stages, with its 15% margin, runs again on the extracted wires
+if {[electrical] > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -verbose -slew_margin 15
+  puts "pins over a slew or capacitance limit after the repair: [electrical]"
+}
 
 # setup: faster cells of the same footprint (a Vt swap, mostly LVT to SLVT), no new buffer and no cell moved
 if {[setup_wns] < $setup_eco_margin} {
