@@ -21,7 +21,7 @@ The stages after detailed placement build the clock trees, route the block and w
    * - ``hold-eco``
      - ``hold_eco.tcl``
      - ``5_3_hold.odb``
-     - hold repair against extracted parasitics, incremental route of the changed nets
+     - setup swaps and hold repair against extracted parasitics, incremental route of the changed nets
    * - ``finish``
      - ``finish.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``
@@ -51,8 +51,8 @@ Clock tree
 #. The ten SRAM clock pins are taken off the clock net. Left on it, they would form a tree of their own, balanced apart from the registers.
 #. ``clock_tree_synthesis`` builds the register trees: leaves of up to 40 registers within 50 um on ``BUFx16f_ASAP7_75t_L``, tree and root buffers ``BUFx12f_ASAP7_75t_L``, the clock gates as sinks of the ungated tree in clusters of up to 8 within 40 um, each gated clock as a tree of its own, no dummy loads and no non-default rule. With the builder's default double spacing on their root nets, the 64 gated trees of the capture buffer, whose roots lie close together near the south edge, left spacing markers that detailed routing did not clear. The builder estimates its wires with the resistance and capacitance of M5 (19 ohm per um) rather than the platform's clock default (51 ohm per um), because the clock nets are routed on M4 to M7.
 #. A ``BUFx12f_ASAP7_75t_L`` goes in at each clock pin, because the builder leaves the wire from the port to its root buffer on the outside driver (``BUFx2_ASAP7_75t_R``), which cannot carry it. The functional constraints are read again with ``::clock_tree_built`` set, so that the port delays count from the mean arrival at the registers. Every later stage sets the variable before it reads the constraints.
-#. ``clock_balance.tcl`` splits any tree net whose loads see more than 70 ps of slew at SS (its farther half of loads moves to a copy of the driver beside them), moves registers that lie more than 40 um from their leaf buffer to the nearest leaf of the same gate, moves the gates of the four trees of 400 registers or more up their own paths behind a buffer each, and removes delay buffers from the head of each delay chain while the registers behind it stay within 10 ps of the reference. The reference is the mean arrival of the deepest gated tree (the engine clock) with its gate on the root net.
-#. Each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock pin, fed from the net of the ungated tree that best gives the lead of the next section. The nets tried have a pin within 40 um of the clock pin, or within 20 um of the nearest where none is that close, so that no long wire loads the feed net. The four nets whose estimate comes nearest are connected in turn and timed, and the best is kept. The SRAM feeds load the ungated tree, so the delay chains are trimmed once more after them.
+#. ``clock_balance.tcl`` splits any tree net whose loads see more than 55 ps of slew at SS (its farther half of loads moves to a copy of the driver beside them, or, where the only load is a buffer far from the driver, that buffer moves beside the driver, in rounds until no net is over), moves registers that lie more than 40 um from their leaf buffer to the nearest leaf of the same gate, moves the gates of the four trees of 400 registers or more up their own paths behind a buffer each, and removes delay buffers from the head of each delay chain while the registers behind it stay within 10 ps of the reference. The reference is the mean arrival of the deepest gated tree (the engine clock) with its gate on the root net.
+#. Each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock pin, fed from the net of the ungated tree that best gives the lead of the next section. The nets tried have a pin within 40 um of the clock pin, or within 20 um of the nearest where none is that close, so that no long wire loads the feed net. The four nets whose estimate comes nearest are connected in turn and timed, and the best is kept. The SRAM feeds load the ungated tree, so the delay chains are trimmed and the slow nets split once more after them.
 #. ``scan_order.tcl`` stitches the chains in the order of the tree, and ``scan_ends.tcl`` moves a chain end that lies more than 15 ps from the mean arrival of the sample-interface registers, as the implementation manual describes.
 
 SRAM clock lead
@@ -83,7 +83,9 @@ Timing is repaired in the same session as the tree, and again on the global-rout
      - RVT buffers only
      - 10 ps of margin, utilization up to 80%
 
-The slew margin is there because extraction of the routed block gave up to 7% more slew than the global-route estimate on long nets (run post_trial). Hold buffers are RVT because they sit on paths with slack and should not add leakage. The 10 ps margin covers the difference between the estimated parasitics of the repair and the extracted ones of sign-off at the fast corner. The SRAM inputs need 50 ps of hold at every corner, which the flops that drive them do not give without help.
+The slew margin is there because extraction of the routed block gave up to 7% more slew than the global-route estimate on long nets (run post_trial). Hold buffers are RVT because they sit on paths with slack and should not add leakage. The SRAM inputs need 50 ps of hold at every corner, which the flops that drive them do not give without help.
+
+The hold margin follows from what the closed block must keep and from what the last repair loses before sign-off. Release 1.0 signed off at +9.1 ps of hold at FF, and release 1.1 may not fall below it. The last repair, in the hold ECO below, times the nets of its new buffers on estimated parasitics, and extraction of the finished block then read 0.9 ps less on block-4 (+10.0 ps to +9.1 ps) and 0.6 ps less on full-2 (+10.0 ps to +9.4 ps). The margin is therefore 9.1 + 0.9 = 10 ps, and the earlier repairs use the same value so that the hold ECO has few endpoints left. The 8 ps of hold uncertainty in the constraints is separate from it and stays in every check.
 
 Routing
 -------
@@ -109,7 +111,13 @@ Detailed routing runs up to 64 iterations. The stage stops, after writing ``5_2_
 Hold ECO
 --------
 
-The routing stage repairs hold on global-route parasitics with a 10 ps margin. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrives about 110 ps after the launching flop's. ``hold_eco.tcl`` therefore extracts the routed block in one session and, in a second one that reads the SPEF for both corners, repairs every endpoint below 10 ps of hold at FF with RVT buffers. Run block-3 used a margin of 5 ps and signed off at +5.1 ps. The margin is now 10 ps: the new buffers' nets are timed on estimated parasitics in the repair, timed flat inside a chip the block's inner hold paths can read a few ps less than in the block alone, and the leakage-recovery ECO keeps hold at the same 10 ps guard. On block-4 the stage found 480 endpoints below 10 ps, added 477 buffers and routed their 950 nets again with no violation in 14 minutes, and sign-off read +9.1 ps of hold at FF. Setup may not fall below zero, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. If hold at FF already meets the margin it writes the database unchanged.
+The routing stage repairs on global-route parasitics. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short of hold at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrived about 110 ps after the launching flop's. On full-2 it left setup at SS at +12.8 ps, 2.8 ps under release 1.0's +15.6 ps, and 19 pins over the libraries' 320 ps slew limit at SS on three long nets, where the placement estimate had read 216 ps (design review, finding C7). ``hold_eco.tcl`` therefore extracts the routed block in one session and, in a second one that reads the SPEF for both corners, repairs all three against the extracted wires:
+
+#. Every pin over a slew or capacitance limit is repaired as in the earlier stages, with the 15% slew margin (``repair_design``). On full-2's routed database this resized 3 cells and put 13 buffers in 14 nets, and left no pin over a limit.
+#. Every setup endpoint below 20 ps at SS gets faster cells of the same footprint on its worst path (``repair_timing -setup -match_cell_footprint`` without buffering, cloning, pin swaps or down-sizing), mostly LVT cells swapped to their SLVT twins. On full-2's routed database this took 45 Vt swaps and one up-size on 7 endpoints, and setup from +12.8 ps to +20.3 ps. The margin is the +15.6 ps to keep, the 0.3 ps that release 1.0 lost from the routed extraction to sign-off (block-4), and 4 ps for the hold buffers that follow and load some of the same nets.
+#. Every hold endpoint below the 10 ps margin at FF (Repair, above) gets RVT buffers. On block-4 the stage found 480 endpoints below 10 ps and added 477 buffers, and sign-off read +9.1 ps. On full-2, with the tree of release 1.1, it found 72 and added 70, and the finishing stage read +9.4 ps.
+
+Setup may not fall below zero after the hold repair, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. If no pin is over a limit and hold at FF and setup at SS already meet their margins, it writes the database unchanged. The log counts the new instances (``hold buffers added``), because the repair's own count (RSZ-0032) was wrong on block-4.
 
 Finishing
 ---------

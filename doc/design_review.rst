@@ -157,24 +157,34 @@ Release 1.0 closed with 8,704 hold buffers and a ``clk`` tree of 433 ps mean ins
      - Chains stitched by location before the tree crossed gated branches at almost every hop. Two branches that part near the root lose about 20 ps at FF to the 5% derates of their unshared tree, so 4,001 scan inputs needed 6,256 buffers, although the nominal skew of most hops was under 10 ps.
      - moderate
      - The chains are stitched again in tree order after the tree, and each hop between leaves is accepted by its hold slack on the scan input at FF and SS with sign-off's derates and pessimism removal, with the 10 ps margin and no buffer.
-     - diagnosis-1, cts-1, full-1; the netlist scan shift simulation of every chain
+     - diagnosis-1, cts-1, full-2; the netlist scan shift simulation of every chain
    * - C2
      - The SRAM clock pins hung on the deepest ungated branch and were clocked 50 to 107 ps after their launching registers at FF, against a 50 ps macro hold. 193 SRAM input pins needed 135 buffers.
      - moderate
      - Each SRAM is fed from the ungated net that leads its launching registers by about 30 ps at FF (50 ps at SS), derived in the closure manual from the macro hold, the uncertainty, the margin and the shortest launch. Where the nets near the SRAM cannot give it, hold repair covers the rest.
-     - cts-1, full-1
+     - cts-1, full-2
    * - C3
      - A clock-path slew limit in the constraints is read by sign-off's electrical check in every mode and corner, and a failed item stays failed under the release bars, so it cannot stand as a listed miss.
      - serious
-     - The limit (85 ps, the SS equivalent of the 60 ps clock-pin limit at TT) is derived in the implementation manual, the tree is built to 70 ps at SS on estimates, and the limit is committed only after an extracted, routed tree meets it. The project's clock report measures every tree pin on the final layouts in both modes and corners, and must fail with the limit lowered to 20 ps.
-     - full-1, ``make clock-report``
+     - The limit (63 ps at SS, finding C6) is derived in the implementation manual, the tree is built to 55 ps at SS on estimates, and the limit is committed only after an extracted, routed tree meets it. The project's clock report measures every tree pin on the final layouts in both modes and corners, and must fail with the limit lowered to 20 ps.
+     - full-2, full-4, ``make clock-report``
    * - C4
      - The insertion delay of release 1.0 was quoted as growing from 397 ps at the tree stage to 433 ps in the closed block. The two figures came from different netlists. On the release's own databases the tree is the same cell for cell and the mean moves by 0.1 ps, so a tree that meets its targets at the tree stage can be routed.
      - moderate
      - The tree stage is judged by its hold buffers, mean insertion delay, spread and worst tree slew at SS on estimated parasitics, and global routing by its overflow and slack, before detailed routing starts. The growth is measured again on the first routed database of the new flow.
-     - diagnosis-1, cts-1, full-1
+     - diagnosis-1, cts-1, full-2 (335.1 ps mean and 51.2 ps spread at the tree stage, 334.4 ps and 53.1 ps routed and extracted)
    * - C5
      - A leakage-recovery ECO on a different closed block could hide a loss of setup or hold behind a changed start.
      - moderate
      - The ECO is judged against its own start, the new closed block: no loss of setup WNS, TNS or hold, and the Vt mix within the specification's limits, as its timing and leakage sessions check.
-     - full-1 (``eco/timing.rpt``, ``eco/leakage.rpt``)
+     - full-2 (``eco/timing.rpt``, ``eco/leakage.rpt``)
+   * - C6
+     - The first clock-path limit, 85 ps at SS, took the SS to TT ratio of a buffer's output transition (1.42) for every clock pin. The slowest register clock pins sit at the far end of a leaf wire, where that ratio is 1.06, so a tree that met 85 ps at SS (73.0 ps routed) had 40 register clock pins over the specification's 60 ps at TT (68.5 ps) in sign-off.
+     - serious
+     - The limit is 63 ps at SS, derived from the ratio at the wire end, and the tree is built to 55 ps. Every net over the aim is split in rounds, also after the SRAM feeds.
+     - full-2, full-4
+   * - C7
+     - The routed block's extracted wires gave up to 1.8 times the placement estimate's slew on three nets with long data and scan wires, two of them driven by ``SDFHx1`` flops: 19 pins over the libraries' 320 ps at SS, where the repair of the earlier stages had seen them under its margin.
+     - moderate
+     - The hold ECO stage repairs slew and capacitance on the extracted wires before its setup and hold repairs, with the same 15% margin.
+     - full-2, full-4

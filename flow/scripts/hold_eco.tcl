@@ -56,9 +56,9 @@ foreach inst [$block getInsts] {
 # the repairs swap masters, which the router's callback must see
 global_route -start_incremental
 
-# electrical: on full-2 the extracted wires put 19 pins on the nets of three SDFHx1 outputs over the libraries'
-# 320 ps slew limit at SS (up to 384 ps, against 216 ps on the placement estimate), so the repair of the other
-# stages, with its 15% margin, runs again on the extracted wires
+# electrical: on full-2 the extracted wires put 19 pins of three nets, two of them on SDFHx1 outputs, over the
+# libraries' 320 ps slew limit at SS (up to 384 ps, against 216 ps on the placement estimate), so the repair of
+# the other stages, with its 15% margin, runs again on the extracted wires
 if {[electrical] > 0} {
   report_check_types -max_slew -max_capacitance -violators
   repair_design -verbose -slew_margin 15
