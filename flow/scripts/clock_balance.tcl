@@ -74,13 +74,15 @@ proc feed_buffer {name source pin} {
 # a tree net whose loads see more slew at SS than the tree is built to is split: the farther half of its
 # loads moves to a copy of its driver beside them. A stronger driver alone would slow the net above it. A net
 # with a single buffer as its load, such as that of a clock gate to the root of its tree, has that buffer moved
-# beside its driver instead, so that the long wire hangs on the buffer. The aim is 8 ps under the clock-path
+# beside its driver instead, so that the long wire hangs on the buffer, and a clock gate moves to the middle of
+# its loads. The aim is 8 ps under the clock-path
 # limit of the constraints (implementation manual, Clock tree plan), and the rounds go on until no net is over.
 set tree_slew 55.0
 set split 0
 proc split_slow_nets {} {
   global block tree_slew split dbu
   set moved 0
+  set gates_moved [dict create]
   set before $split
   foreach round {1 2 3 4 5 6} {
     set changed 0
@@ -112,6 +114,22 @@ proc split_slow_nets {} {
           incr changed
           incr left -1
         }
+        continue
+      }
+      # a clock gate moves once to the middle of its loads, so that its weak output drives short wires
+      if {$out eq "GCLK" && ![dict exists $gates_moved [$inst getName]]} {
+        dict set gates_moved [$inst getName] 1
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        incr moved
+        incr changed
+        incr left -1
         continue
       }
       if {$out ne "Y" || [llength $loads] < 4} {
@@ -149,7 +167,15 @@ proc split_slow_nets {} {
         incr sum_x $x
         incr sum_y $y
       }
-      $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        # behind a clock gate the copy stays beside its twin, since the gate's weak output cannot drive a long
+      # wire to it; elsewhere it sits among its loads
+      set parent [[$inst findITerm A] getNet]
+      set parent_driver [$parent getFirstOutput]
+      if {$parent_driver ne "NULL" && [string match ICG* [[[$parent_driver getInst] getMaster] getName]]} {
+        $copy setLocation $driver_x $driver_y
+      } else {
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      }
       $copy setPlacementStatus PLACED
       incr split
       incr changed
@@ -157,7 +183,7 @@ proc split_slow_nets {} {
     estimate_parasitics -placement
     if {!$changed} break
   }
-  return "[expr {$split - $before}] nets split, $moved buffers moved beside their driver, $left nets left over"
+  return "[expr {$split - $before}] nets split, $moved buffers or gates moved, $left nets left over"
 }
 puts "tree nets over $tree_slew ps at SS: [split_slow_nets]"
 
