@@ -74,15 +74,14 @@ proc feed_buffer {name source pin} {
 # a tree net whose loads see more slew at SS than the tree is built to is split: the farther half of its
 # loads moves to a copy of its driver beside them. A stronger driver alone would slow the net above it. A net
 # with a single buffer as its load, such as that of a clock gate to the root of its tree, has that buffer moved
-# beside its driver instead, so that the long wire hangs on the buffer, and a clock gate moves to the middle of
-# its loads. The aim is 8 ps under the clock-path
+# beside its driver instead, so that the long wire hangs on the buffer, and a clock gate takes a stronger size.
+# The aim is 8 ps under the clock-path
 # limit of the constraints (implementation manual, Clock tree plan), and the rounds go on until no net is over.
 set tree_slew 55.0
 set split 0
 proc split_slow_nets {} {
   global block tree_slew split dbu
   set moved 0
-  set gates_moved [dict create]
   set before $split
   foreach round {1 2 3 4 5 6} {
     set changed 0
@@ -116,21 +115,17 @@ proc split_slow_nets {} {
         }
         continue
       }
-      # a clock gate moves once to the middle of its loads, so that its weak output drives short wires
-      if {$out eq "GCLK" && ![dict exists $gates_moved [$inst getName]]} {
-        dict set gates_moved [$inst getName] 1
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $loads {
-          lassign [[$iterm getInst] getLocation] x y
-          incr sum_x $x
-          incr sum_y $y
+      # a clock gate's output is weak, so a gate over the aim takes the next drive strength of its flavour
+      if {$out eq "GCLK"} {
+        set sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+        set index [lsearch $sizes $master_name]
+        if {$index >= 0 && $index < [llength $sizes] - 1} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+          incr moved
+          incr changed
+          incr left -1
+          continue
         }
-        $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-        incr moved
-        incr changed
-        incr left -1
-        continue
       }
       if {$out ne "Y" || [llength $loads] < 4} {
         puts "tree net [$output getName] of [$inst getName]: [format %.1f $worst] ps at SS, not split"
@@ -183,7 +178,7 @@ proc split_slow_nets {} {
     estimate_parasitics -placement
     if {!$changed} break
   }
-  return "[expr {$split - $before}] nets split, $moved buffers or gates moved, $left nets left over"
+  return "[expr {$split - $before}] nets split, $moved buffers moved or gates resized, $left nets left over"
 }
 puts "tree nets over $tree_slew ps at SS: [split_slow_nets]"
 
