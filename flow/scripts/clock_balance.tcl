@@ -162,11 +162,12 @@ proc split_slow_nets {} {
         incr sum_x $x
         incr sum_y $y
       }
-        # behind a clock gate the copy stays beside its twin, since the gate's weak output cannot drive a long
-      # wire to it; elsewhere it sits among its loads
+        # the copy sits among its loads, unless the net above cannot be split in turn (a clock gate's output, or
+      # a net of fewer than four loads), where a long wire to the copy would stay: there it stays beside its twin
       set parent [[$inst findITerm A] getNet]
       set parent_driver [$parent getFirstOutput]
-      if {$parent_driver ne "NULL" && [string match ICG* [[[$parent_driver getInst] getMaster] getName]]} {
+      if {$parent_driver ne "NULL" && ([string match ICG* [[[$parent_driver getInst] getMaster] getName]] ||
+          [llength [clock_loads $parent]] < 4)} {
         $copy setLocation $driver_x $driver_y
       } else {
         $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
