@@ -51,7 +51,7 @@ Clock tree
 #. The ten SRAM clock pins are taken off the clock net. Left on it, they would form a tree of their own, balanced apart from the registers.
 #. ``clock_tree_synthesis`` builds the register trees: leaves of up to 40 registers within 50 um on ``BUFx16f_ASAP7_75t_L``, tree and root buffers ``BUFx12f_ASAP7_75t_L``, the clock gates as sinks of the ungated tree in clusters of up to 8 within 40 um, each gated clock as a tree of its own, no dummy loads and no non-default rule. With the builder's default double spacing on their root nets, the 64 gated trees of the capture buffer, whose roots lie close together near the south edge, left spacing markers that detailed routing did not clear. The builder estimates its wires with the resistance and capacitance of M5 (19 ohm per um) rather than the platform's clock default (51 ohm per um), because the clock nets are routed on M4 to M7.
 #. A ``BUFx12f_ASAP7_75t_L`` goes in at each clock pin, because the builder leaves the wire from the port to its root buffer on the outside driver (``BUFx2_ASAP7_75t_R``), which cannot carry it. The functional constraints are read again with ``::clock_tree_built`` set, so that the port delays count from the mean arrival at the registers. Every later stage sets the variable before it reads the constraints.
-#. ``clock_balance.tcl`` splits any tree net whose loads see more than 55 ps of slew at SS (its farther half of loads moves to a copy of the driver beside them, or, where the only load is a buffer far from the driver, that buffer moves beside the driver, in rounds until no net is over), moves registers that lie more than 40 um from their leaf buffer to the nearest leaf of the same gate, moves the gates of the four trees of 400 registers or more up their own paths behind a buffer each, and removes delay buffers from the head of each delay chain while the registers behind it stay within 10 ps of the reference. The reference is the mean arrival of the deepest gated tree (the engine clock) with its gate on the root net.
+#. ``clock_balance.tcl`` splits any tree net whose loads see more than 55 ps of slew at SS (its farther half of loads moves to a copy of the driver, which sits among them unless the net above is a clock gate's output or has fewer than four loads and so cannot be split in turn, where it stays beside its twin; a net whose only load is a buffer far from the driver has that buffer moved beside the driver instead, and a clock gate over the aim takes the next drive strength of ``ICGx1`` to ``ICGx5`` in RVT; in rounds until no net is over), moves registers that lie more than 40 um from their leaf buffer to the nearest leaf of the same gate, moves the gates of the four trees of 400 registers or more up their own paths behind a buffer each, and removes delay buffers from the head of each delay chain while the registers behind it stay within 10 ps of the reference. The reference is the mean arrival of the deepest gated tree (the engine clock) with its gate on the root net.
 #. Each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock pin, fed from the net of the ungated tree that best gives the lead of the next section. The nets tried have a pin within 40 um of the clock pin, or within 20 um of the nearest where none is that close, so that no long wire loads the feed net. The four nets whose estimate comes nearest are connected in turn and timed, and the best is kept. The SRAM feeds load the ungated tree, so the delay chains are trimmed and the slow nets split once more after them.
 #. ``scan_order.tcl`` stitches the chains in the order of the tree, and ``scan_ends.tcl`` moves a chain end that lies more than 15 ps from the mean arrival of the sample-interface registers, as the implementation manual describes.
 

@@ -23,6 +23,18 @@ Open:
 - The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. 23 further draws of the same deck (`--only drc --seed 2` to `24`) on the same layout found no judged marker and brought the windows checked to about 243. The other 33 were never drawn and not checked: 29 over the SRAM macros, which are black boxes in the GDS, and 4 at the south-east corner (run record release-1).
 - Every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
 - Hold inside the block is +9.7 ps at FF in the handed-over database (+9.1 ps before the leakage-recovery ECO). Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.
+- The sign-off runs' notes name what their checks left short of a proof (release-1; full-2 gives the same notes):
+  - RTL against netlist (`rtl`, `equiv`): 1 of 39,240 compare points (`u_rls.u_recip.b_digits[1]`) rests on 20,000 random cycles, not a proof; the designs are compared with `scan_en` at 0 only, and the nine `scan_out` outputs are not compared.
+  - Mutants: 27 are set aside by the tool's rule without proof (each changes only a RAM's idle pins, unused reads or word order, or scan mode); survivors 5 and 25 (of all mutants) and 106 (of control) stand as misses; the bench is locked since release 1.0 and gained no test for them.
+  - Crossings: mode `shift` is not searched; the check reads structure only, and leaves Gray coding, pulse widths and data stability to the bench. `rst_n` is timed by `set_max_delay` alone, with no port budget.
+  - LVS: the kit has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and no device is extracted; the SRAMs are black boxes taken as their LEF pins, in DRC too.
+  - Power and IR drop: no glitch power (activity from a simulation without cell delays); SRAM power is what their views and the limits state, an estimate; IR drop is static with ideal supplies on the M9 pin shapes.
+  - Timing: one set of RC rules serves the slow and the fast corner; paths through the SRAMs rest on typical-only views; neither Liberty nor the constraints limit fanout.
+  - Coverage: 5 points in constant functions, or in code that constants switch off, are not counted.
+
+## Release 1.1 in progress
+
+Issue 13 asks for release 1.1: the frozen RTL with fewer hold buffers, a clock tree built to a plan with a clock-path slew limit, and lower clock and hold-buffer power. The flow on main has changed since release 1.0: the tree stage builds the tree to the plan of the implementation manual (Clock tree plan) and stitches the scan chains again in tree order, the SRAM clocks lead their launching registers, and the hold ECO stage also repairs slew and setup on the extracted wires. The first full run of the new tree, full-2, closed with 1,213 hold buffers (8,704 in release 1.0), 80,912 cells without taps and fill (89,013), a `clk` tree of 334.4 ps mean insertion delay and 53.1 ps spread at SS (432.9 ps and 110 ps), and 75.4 mW of workload power at TT with 4.1 mW in the clock network and 0.14 mW in the hold buffers (76.6, 5.1 and 0.45 mW; estimates). It failed sign-off on 40 register clock pins over 60 ps at TT and 19 data pins over 320 ps at SS, and its setup at SS, +12.8 ps, was under release 1.0's +15.6 ps (run record full-2). The flow has been changed for all three since then. The clock-path slew limit is not in the constraints yet, and release 1.1 has not been made. The status below is still that of release 1.0.
 
 ## Status
 
