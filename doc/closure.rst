@@ -85,7 +85,7 @@ Timing is repaired in the same session as the tree, and again on the global-rout
 
 The slew margin is there because extraction of the routed block gave up to 7% more slew than the global-route estimate on long nets (run post_trial). Hold buffers are RVT because they sit on paths with slack and should not add leakage. The SRAM inputs need 50 ps of hold at every corner, which the flops that drive them do not give without help.
 
-The hold margin follows from what the closed block must keep and from what the last repair loses before sign-off. Release 1.0 signed off at +9.1 ps of hold at FF, and release 1.1 may not fall below it. The last repair, in the hold ECO below, times the nets of its new buffers on estimated parasitics, and extraction of the finished block then read 0.9 ps less on block-4 (+10.0 ps to +9.1 ps) and 0.6 ps less on full-2 (+10.0 ps to +9.4 ps). The margin is therefore 9.1 + 0.9 = 10 ps, and the earlier repairs use the same value so that the hold ECO has few endpoints left. The 8 ps of hold uncertainty in the constraints is separate from it and stays in every check.
+The hold margin follows from what the closed block must keep and from what the last repair loses before sign-off. Release 1.0 signed off at +9.1 ps of hold at FF, and release 1.1 may not fall below it. The last repair, in the hold ECO below, times the nets of its new buffers on estimated parasitics, and extraction of the finished block then read 0.9 ps less on block-4 (+10.0 ps to +9.1 ps) and 0.6 ps less on full-2 (+10.0 ps to +9.4 ps). The margin is therefore 9.1 + 0.9 = 10 ps, and the earlier repairs use the same value so that the hold ECO has few endpoints left. On full-4 the finishing stage read 1.1 ps less than the repair (+10.0 ps to +8.9 ps), more than the 0.9 ps above; sign-off read +10.0 ps where the finishing stage read +9.4 ps on full-2, and full-4 has no sign-off reading. If sign-off confirms the larger loss, the margin becomes 9.1 + 1.1, rounded up to 11 ps. The 8 ps of hold uncertainty in the constraints is separate from it and stays in every check.
 
 Routing
 -------

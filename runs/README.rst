@@ -174,6 +174,22 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 
      - 
      - 
+   * - :doc:`full-2`
+     - first full run of the tree plan, with an 85 ps clock-path limit in the clone; SIGNOFF FAIL: 40 clock pins over 60 ps at TT, 19 data pins over 320 ps at SS
+     - +12.8 (func)
+     - 0
+     - +10.0 at FF, 1,213 hold buffers
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 15,528 (61%)
+   * - :doc:`full-4`
+     - the tree split to 55 ps with a 63 ps limit in the clone, ECO repairs on the extracted wires; the routed tree had 12 pins over 63 ps at SS, so the clock report stopped the run before sign-off
+     - +20.0 (func, finishing stage)
+     - 0
+     - +8.9 at FF (finishing stage), 1,011 hold buffers
+     - 0
+     - 0 router markers
+     - 15,520 (61%)
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 

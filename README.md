@@ -34,7 +34,20 @@ Open:
 
 ## Release 1.1 in progress
 
-Issue 13 asks for release 1.1: the frozen RTL with fewer hold buffers, a clock tree built to a plan with a clock-path slew limit, and lower clock and hold-buffer power. The flow on main has changed since release 1.0: the tree stage builds the tree to the plan of the implementation manual (Clock tree plan) and stitches the scan chains again in tree order, the SRAM clocks lead their launching registers, and the hold ECO stage also repairs slew and setup on the extracted wires. The first full run of the new tree, full-2, closed with 1,213 hold buffers (8,704 in release 1.0), 80,912 cells without taps and fill (89,013), a `clk` tree of 334.4 ps mean insertion delay and 53.1 ps spread at SS (432.9 ps and 110 ps), and 75.4 mW of workload power at TT with 4.1 mW in the clock network and 0.14 mW in the hold buffers (76.6, 5.1 and 0.45 mW; estimates). It failed sign-off on 40 register clock pins over 60 ps at TT and 19 data pins over 320 ps at SS, and its setup at SS, +12.8 ps, was under release 1.0's +15.6 ps (run record full-2). The flow has been changed for all three since then. The clock-path slew limit is not in the constraints yet, and release 1.1 has not been made. The status below is still that of release 1.0.
+Issue 13 asks for release 1.1: the frozen RTL with fewer hold buffers, a clock tree built to a plan with a clock-path slew limit, and lower clock and hold-buffer power. Release 1.1 has not been made, and the status below is still that of release 1.0. The flow on main has changed since release 1.0: the tree stage builds the tree to the plan of the implementation manual (Clock tree plan), splits tree nets to a slew aim of 55 ps at SS, leads the SRAM clocks ahead of their launching registers and stitches the scan chains again in tree order, and the hold ECO stage also repairs slew and setup on the extracted wires.
+
+| figure | release-1 | full-2 | full-4 | 1.1 target |
+|---|---|---|---|---|
+| hold buffers | 8,704 | 1,213 | 1,011 | at most 4,352 |
+| cells without taps and fill | 89,013 | 80,912 | 80,744 | at most 85,000 |
+| `clk` mean insertion delay at SS (closed block) | 432.9 ps | 334.4 ps | 343.7 ps | at most 360 ps |
+| `clk` spread at SS | 110 ps | 53.1 ps | 70.4 ps | at most 70 ps |
+| worst clock-tree slew at SS, routed | not limited | 73.0 ps | 66.2 ps | within 63 ps |
+| setup at SS / hold at FF, closed block | +15.6 / +9.1 ps | +12.8 / +10.0 ps (sign-off) | +20.0 / +8.9 ps (finishing stage) | not worse |
+| workload power at TT: clock network, hold buffers, total (estimate) | 5.1, 0.45, 76.6 mW | 4.1, 0.14, 75.4 mW | not run | each lower |
+| sign-off | PASS | FAIL: clocks, electrical | not run: the clock report stopped it | PASS |
+
+full-2 failed sign-off on 40 register clock pins over 60 ps at TT and 19 data pins over 320 ps at SS (run record full-2). Its clock-path limit of 85 ps had been derived with the wrong ratio (design review, finding C6). full-4 had no pin over a data limit and setup at +20.0 ps, but 12 tree pins over the rederived limit of 63 ps at SS, 11 of them on one wide leaf whose extracted slew was 16 ps over the tree stage's estimate, and a spread of 70.4 ps (run record full-4). The limit is therefore not in the constraints yet, and issue 13 stays open: the tree must meet 63 ps routed, with the spread under 70 ps, before a full run is recorded and the release run made.
 
 ## Status
 
