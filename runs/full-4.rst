@@ -28,7 +28,7 @@ Each attempt split the tree nets whose loads see more than 55 ps at SS on the tr
      - kept: min / mean / max 318.0 / 345.5 / 394.1 ps, spread 76.1 ps, worst tree slew 61.4 ps (a buffer input), worst register clock pin 52.3 ps, 914 hold buffers, setup -1.9 ps (TNS -2.1 ps)
    * - 5
      - attempt 4, with nets between buffers split only above 60 ps (3 ps under the limit); nets into registers and clock gates keep the 55 ps aim
-     - min / mean / max 315.3 / 341.7 / 371.8 ps, spread 56.5 ps, worst tree slew 59.4 ps, 1,369 hold buffers, setup 0.0 ps. Routed beside this run, it had not reached its hold ECO when the session's time ran out
+     - min / mean / max 315.3 / 341.7 / 371.8 ps, spread 56.5 ps, worst tree slew 59.4 ps, 1,369 hold buffers, setup 0.0 ps. Routed beside this run with no overflow and no router marker; on its routed database with the hold ECO's extraction, at SS: 308.8 / 341.0 / 371.1 ps, spread 62.3 ps, worst tree slew 70.0 ps at the same ``u_control`` register clock pin as below, 28 pins over 63 ps (66.1 ps at FF). It was stopped there, in its hold ECO, to leave the machine to the landing checks
 
 The spread of attempt 4 comes from the 1,682 registers of ``u_regressor.gated_clk``, most of which arrive at 370 to 394 ps. The clock path of one of them (``u_regressor.u_multiplier.saved_im[33]``, traced in the database) runs through the port buffer, the port's repeater, two split copies in series, a level-1 buffer, the gate's feed buffer, the gate (now ``ICGx2``), two split copies and a leaf buffer. The gate move had put that gate on the level-1 net with a predicted mean of 331 ps, and nothing checks that prediction after the later splits. In trial 5, which splits the nets between buffers only above 60 ps, the gate went to the root net as in full-2 and the spread was 56.5 ps.
 
@@ -96,7 +96,7 @@ Routed clock tree
      - 243 to 347 ps
      - 66.2 ps, 12 pins over 63 ps
 
-The routed tree does not meet the limit, so the limit was not committed. Of the 12 pins over it at SS, 11 are register clock pins of ``u_control`` on one leaf net, ``clknet_leaf_15_clk_regs``, and one is the input of ``clkbuf_split_17``. That leaf is a ``BUFx16f`` that drives 35 register clock pins over a box of 59.7 by 9.7 um. Of the 15 register clock pins over 60 ps at SS, 13 are on that leaf and 2 (60.7 and 60.4 ps) on ``clknet_leaf_13_clk_regs`` beside it. The tree stage's estimate gave those pins 47 to 50 ps; extraction gives 60 to 66 ps. The worst pin at FF, 62.4 ps, is on the same net, so sign-off's clock-pin check at TT would fail there too. The 50 um cluster diameter lets a leaf span more wire than the estimate with M5 resistance allows for; a leaf whose registers span more than about 40 um needs a lower aim, or a split by span rather than by estimated slew. The input of ``clkbuf_split_17`` read 63.5 ps against 61.4 ps on the estimate.
+The routed tree does not meet the limit, so the limit was not committed. Of the 12 pins over it at SS, 11 are register clock pins of ``u_control`` on one leaf net, ``clknet_leaf_15_clk_regs``, and one is the input of ``clkbuf_split_17``. That leaf is a ``BUFx16f`` that drives 35 register clock pins over a box of 59.7 by 9.7 um. Of the 15 register clock pins over 60 ps at SS, 13 are on that leaf and 2 (60.7 and 60.4 ps) on ``clknet_leaf_13_clk_regs`` beside it. The tree stage's estimate gave those pins 47 to 50 ps; extraction gives 60 to 66 ps. The worst pin at FF, 62.4 ps, is on the same net, so sign-off's clock-pin check at TT would fail there too. Trial 5's routed tree failed at the same leaf (70.0 ps), so the cause lies in the leaf clusters and not in the split rule. The 50 um cluster diameter lets a leaf span more wire than the estimate with M5 resistance allows for; a leaf whose registers span more than about 40 um needs a lower aim, or a split by span rather than by estimated slew. The input of ``clkbuf_split_17`` read 63.5 ps against 61.4 ps on the estimate.
 
 Compared with full-2's routed tree (73.0 ps worst, 102 register clock pins over 60 ps at SS), the worst slew fell by 7 ps and the pins over 60 ps to 15. The spread rose from 53.1 ps to 70.4 ps (target 70 ps) through the ``u_regressor`` branch (above).
 
