@@ -101,3 +101,7 @@ The routed tree does not meet the limit, so the limit was not committed. Of the 
 Compared with full-2's routed tree (73.0 ps worst, 102 register clock pins over 60 ps at SS), the worst slew fell by 7 ps and the pins over 60 ps to 15. The spread rose from 53.1 ps to 70.4 ps (target 70 ps) through the ``u_regressor`` branch (above).
 
 The run's own ``make clock-report`` target failed on the same pins, as it must, and so ``make signoff`` stopped before the netlist checks and the sign-off runs. No sign-off verdict exists for this run.
+
+The layout of full-4's finished block without its fill, written by ``make picture STAGE=6_final`` (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red). Floorplan, macros and pins are those of release 1.0.
+
+.. image:: full-4.png
