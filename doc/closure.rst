@@ -113,9 +113,9 @@ Hold ECO
 
 The routing stage repairs on global-route parasitics. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short of hold at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrived about 110 ps after the launching flop's. On full-2 it left setup at SS at +12.8 ps, 2.8 ps under release 1.0's +15.6 ps, and 19 pins over the libraries' 320 ps slew limit at SS on three long nets, where the placement estimate had read 216 ps (design review, finding C7). ``hold_eco.tcl`` therefore extracts the routed block in one session and, in a second one that reads the SPEF for both corners, repairs all three against the extracted wires:
 
-#. Every pin over a slew or capacitance limit is repaired as in the earlier stages, with the 15% slew margin (``repair_design``). On full-2's routed database this resized 3 cells and put 13 buffers in 14 nets, and left no pin over a limit.
-#. Every setup endpoint below 20 ps at SS gets faster cells of the same footprint on its worst path (``repair_timing -setup -match_cell_footprint`` without buffering, cloning, pin swaps or down-sizing), mostly LVT cells swapped to their SLVT twins. On full-2's routed database this took 45 Vt swaps and one up-size on 7 endpoints, and setup from +12.8 ps to +20.3 ps. The margin is the +15.6 ps to keep, the 0.3 ps that release 1.0 lost from the routed extraction to sign-off (block-4), and 4 ps for the hold buffers that follow and load some of the same nets.
-#. Every hold endpoint below the 10 ps margin at FF (Repair, above) gets RVT buffers. On block-4 the stage found 480 endpoints below 10 ps and added 477 buffers, and sign-off read +9.1 ps. On full-2, with the tree of release 1.1, it found 72 and added 70, and the finishing stage read +9.4 ps.
+#. Every pin over a slew or capacitance limit is repaired as in the earlier stages, with the 15% slew margin (``repair_design``). On full-2's routed database this resized 3 cells and put 13 buffers in 14 nets, and left no pin over a limit; on full-4 it found 13 pins, resized 1 cell and put 15 buffers in 13 nets, and left none over a limit in its own count.
+#. Every setup endpoint below 20 ps at SS gets faster cells of the same footprint on its worst path (``repair_timing -setup -match_cell_footprint`` without buffering, cloning, pin swaps or down-sizing), mostly LVT cells swapped to their SLVT twins. On full-2's routed database this took 45 Vt swaps and one up-size on 7 endpoints, and setup from +12.8 ps to +20.3 ps; on full-4, 47 Vt swaps and 9 up-sizes took it from +12.8 ps to +20.1 ps, and the finished block read +20.0 ps. The margin is the +15.6 ps to keep, the 0.3 ps that release 1.0 lost from the routed extraction to sign-off (block-4), and 4 ps for the hold buffers that follow and load some of the same nets.
+#. Every hold endpoint below the 10 ps margin at FF (Repair, above) gets RVT buffers. On block-4 the stage found 480 endpoints below 10 ps and added 477 buffers, and sign-off read +9.1 ps. On full-2, with the new tree, it found 72 and added 70, and the finishing stage read +9.4 ps; on full-4 it added 48, and the finishing stage read +8.9 ps.
 
 Setup may not fall below zero after the hold repair, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. If no pin is over a limit and hold at FF and setup at SS already meet their margins, it writes the database unchanged. The log counts the new instances (``hold buffers added``), because the repair's own count (RSZ-0032) was wrong on block-4.
 

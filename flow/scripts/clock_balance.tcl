@@ -72,11 +72,11 @@ proc feed_buffer {name source pin} {
 }
 
 # a tree net whose loads see more slew at SS than the tree is built to is split: the farther half of its
-# loads moves to a copy of its driver beside them. A stronger driver alone would slow the net above it. A net
-# with a single buffer as its load, such as that of a clock gate to the root of its tree, has that buffer moved
-# beside its driver instead, so that the long wire hangs on the buffer, and a clock gate takes a stronger size.
-# The aim is 8 ps under the clock-path
-# limit of the constraints (implementation manual, Clock tree plan), and the rounds go on until no net is over.
+# loads moves to a copy of its driver. A stronger driver alone would slow the net above it. A net with a single
+# buffer as its load, such as that of a clock gate to the root of its tree, has that buffer moved beside its
+# driver instead, so that the long wire hangs on the buffer, and a clock gate takes a stronger size. The aim is
+# 8 ps under the clock-path limit (implementation manual, Clock tree plan), and the rounds go on until no net is
+# over.
 set tree_slew 55.0
 set split 0
 proc split_slow_nets {} {
@@ -162,7 +162,7 @@ proc split_slow_nets {} {
         incr sum_x $x
         incr sum_y $y
       }
-        # the copy sits among its loads, unless the net above cannot be split in turn (a clock gate's output, or
+      # the copy sits among its loads, unless the net above cannot be split in turn (a clock gate's output, or
       # a net of fewer than four loads), where a long wire to the copy would stay: there it stays beside its twin
       set parent [[$inst findITerm A] getNet]
       set parent_driver [$parent getFirstOutput]

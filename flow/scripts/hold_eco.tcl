@@ -65,7 +65,8 @@ if {[electrical] > 0} {
   puts "pins over a slew or capacitance limit after the repair: [electrical]"
 }
 
-# setup: faster cells of the same footprint (a Vt swap, mostly LVT to SLVT), no new buffer and no cell moved
+# setup: faster cells, mostly Vt swaps from LVT to SLVT of the same footprint, and no new buffer. The few
+# up-sizes are legalized with the other changed cells below
 if {[setup_wns] < $setup_eco_margin} {
   report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1
   repair_timing -setup -setup_margin $setup_eco_margin -match_cell_footprint -skip_buffering -skip_gate_cloning \
