@@ -47,7 +47,7 @@ Issue 13 asks for release 1.1: the frozen RTL with fewer hold buffers, a clock t
 | workload power at TT: clock network, hold buffers, total (estimate) | 5.1, 0.45, 76.6 mW | 4.1, 0.14, 75.4 mW | not run | each lower |
 | sign-off | PASS | FAIL: clocks, electrical | not run: the clock report stopped it | PASS |
 
-full-2 failed sign-off on 40 register clock pins over 60 ps at TT and 19 data pins over 320 ps at SS (run record full-2). Its clock-path limit of 85 ps had been derived with the wrong ratio (design review, finding C6). full-4 had no pin over a data limit and setup at +20.0 ps, but 12 tree pins over the rederived limit of 63 ps at SS, 11 of them on one wide leaf whose extracted slew was 16 ps over the tree stage's estimate, and a spread of 70.4 ps (run record full-4). The limit is therefore not in the constraints yet, and issue 13 stays open: the tree must meet 63 ps routed, with the spread under 70 ps, before a full run is recorded and the release run made.
+full-2 failed sign-off on 40 register clock pins over 60 ps at TT and 19 data pins over 320 ps at SS (run record full-2). Its clock-path limit of 85 ps had been derived with the wrong ratio (design review, finding C6). full-4 left no pin over a data limit in the hold ECO stage's own count and closed with setup at +20.0 ps, but 12 tree pins over the rederived limit of 63 ps at SS, 11 of them on one wide leaf whose extracted slew was 16 ps over the tree stage's estimate, and a spread of 70.4 ps (run record full-4). The limit is therefore not in the constraints yet, and issue 13 stays open: the tree must meet 63 ps routed, with the spread under 70 ps, before a full run is recorded and the release run made.
 
 ## Status
 
