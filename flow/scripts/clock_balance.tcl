@@ -103,7 +103,6 @@ proc split_slow_nets {} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
       if {$worst <= $tree_slew} continue
-      incr left
       if {[llength $loads] == 1} {
         set load [[lindex $loads 0] getInst]
         if {[string match BUF* [[$load getMaster] getName]] && [distance $load $inst] > 2 * $dbu} {
@@ -111,7 +110,8 @@ proc split_slow_nets {} {
           $load setLocation $x $y
           incr moved
           incr changed
-          incr left -1
+        } else {
+          incr left
         }
         continue
       }
@@ -123,15 +123,14 @@ proc split_slow_nets {} {
           $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
           incr moved
           incr changed
-          incr left -1
           continue
         }
       }
       if {$out ne "Y" || [llength $loads] < 4} {
         puts "tree net [$output getName] of [$inst getName]: [format %.1f $worst] ps at SS, not split"
+        incr left
         continue
       }
-      incr left -1
       set xs {}
       set ys {}
       foreach iterm $loads {

@@ -2,8 +2,8 @@
 # on estimated parasitics; on block-3 extraction then left one SRAM address pin 1.9 ps short at FF, and on run
 # full-2 it left setup at SS 12.8 ps, 3 ps under release 1.0's. Two sessions: HOLD_ECO_STEP=extract writes the
 # SPEF (extraction drops the router's patches from the database in memory, so that session writes no database),
-# and HOLD_ECO_STEP=repair reads it, swaps cells on the setup paths below their margin to faster ones of the same
-# footprint, buffers the hold endpoints below theirs, routes the changed nets again and writes 5_3_hold.odb.
+# and HOLD_ECO_STEP=repair reads it, repairs slew and capacitance, swaps cells on the setup paths below their
+# margin to faster ones (mostly Vt swaps), buffers the hold endpoints below theirs, routes the changed nets again and writes 5_3_hold.odb.
 set ::clock_tree_built 1
 set input 5_2_route.odb
 source [file join [file dirname [info script]] open.tcl]
