@@ -78,11 +78,32 @@ proc feed_buffer {name source pin} {
 # 8 ps under the clock-path limit (implementation manual, Clock tree plan), and the rounds go on until no net is
 # over.
 set tree_slew 55.0
+# The rounds time the tree on wire resistance measured on extracted, routed trees (implementation manual, Clock
+# tree plan): leaf nets route on m2 and m3 with a via at every register and read 73 ohm/um there (80 in nine
+# leaves of ten), against the 32 ohm/um that the platform's estimate gives them; nets between buffers route on
+# m4 to m7 and read 28 ohm/um, against 19 at m5. Wire capacitance matched the estimate. Leaf nets are signal
+# nets to the estimate and to the router, so the signal resistance is raised while the rounds run, and the
+# platform's values come back after them.
+set tree_leaf_resistance 0.080
+set tree_net_resistance 0.030
+proc estimate_tree_wires {} {
+  global tree_leaf_resistance tree_net_resistance
+  set_wire_rc -signal -resistance $tree_leaf_resistance -capacitance 1.73323E-01
+  set_wire_rc -clock -resistance $tree_net_resistance -capacitance 1.71593E-01
+  estimate_parasitics -placement
+}
+proc estimate_platform_wires {} {
+  global platform
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set split 0
 proc split_slow_nets {} {
   global block tree_slew split dbu
   set moved 0
   set before $split
+  estimate_tree_wires
   foreach round {1 2 3 4 5 6} {
     set changed 0
     set left 0
@@ -110,12 +131,11 @@ proc split_slow_nets {} {
           $load setLocation $x $y
           incr moved
           incr changed
-        } else {
-          incr left
+          continue
         }
-        continue
       }
-      # a clock gate's output is weak, so a gate over the aim takes the next drive strength of its flavour
+      # a clock gate's output is weak, so a gate over the aim takes the next drive strength of its flavour,
+      # whatever its load
       if {$out eq "GCLK"} {
         set sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
         set index [lsearch $sizes $master_name]
@@ -178,6 +198,7 @@ proc split_slow_nets {} {
     estimate_parasitics -placement
     if {!$changed} break
   }
+  estimate_platform_wires
   return "[expr {$split - $before}] nets split, $moved buffers moved or gates resized, $left nets left over"
 }
 puts "tree nets over $tree_slew ps at SS: [split_slow_nets]"

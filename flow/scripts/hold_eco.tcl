@@ -29,10 +29,11 @@ proc setup_wns {} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 }
 
-# the repair aims 10 ps above zero: the nets of the new buffers have estimated parasitics, and timed flat
-# inside a chip, hold at the block's inner endpoints can read a few ps less than in the block alone. The
-# leakage-recovery ECO keeps the same 10 ps guard on hold.
-set hold_eco_margin 10
+# the repair aims 11 ps above zero (closure manual, Hold margin): the nets of the new buffers have estimated
+# parasitics, and extraction of the finished block read up to 1.1 ps less than the repair; timed flat inside a
+# chip, hold at the block's inner endpoints can read a few ps less than in the block alone. The
+# leakage-recovery ECO keeps its own 10 ps guard on hold endpoints.
+set hold_eco_margin 11
 # setup aims 20 ps above zero at SS: the swaps are timed on the extracted wires, and the hold buffers that follow
 # load some of the same nets. The figure to keep is release 1.0's +15.6 ps.
 set setup_eco_margin 20
