@@ -78,18 +78,17 @@ proc feed_buffer {name source pin} {
 # 8 ps under the clock-path limit (implementation manual, Clock tree plan), and the rounds go on until no net is
 # over.
 set tree_slew 55.0
-# The rounds time the tree on wire resistance measured on extracted, routed trees (implementation manual, Clock
-# tree plan): leaf nets route on m2 and m3 with a via at every register and read 73 ohm/um there (80 in nine
-# leaves of ten), against the 32 ohm/um that the platform's estimate gives them; nets between buffers route on
-# m4 to m7 and read 28 ohm/um, against 19 at m5. Wire capacitance matched the estimate. Leaf nets are signal
-# nets to the estimate and to the router, so the signal resistance is raised while the rounds run, and the
-# platform's values come back after them.
+# The rounds time leaf nets on the wire resistance measured on extracted, routed trees (implementation manual,
+# Clock tree plan): leaf nets route on m2 and m3 with a via at every register and read 73 ohm/um there (80 in
+# nine leaves of ten), against the 32 ohm/um that the platform's estimate gives them, while their wire
+# capacitance matched the estimate. Leaf nets are signal nets to the estimate and to the router, so the signal
+# resistance is raised while the rounds run, and the platform's values come back after them. Nets between
+# buffers keep the m5 estimate: timed at the 28 ohm/um measured on them, the long nets at the root read up to
+# 150 ps, which their routes on m6 and m7 do not reach, and the splits that followed overloaded the root.
 set tree_leaf_resistance 0.080
-set tree_net_resistance 0.030
 proc estimate_tree_wires {} {
-  global tree_leaf_resistance tree_net_resistance
+  global tree_leaf_resistance
   set_wire_rc -signal -resistance $tree_leaf_resistance -capacitance 1.73323E-01
-  set_wire_rc -clock -resistance $tree_net_resistance -capacitance 1.71593E-01
   estimate_parasitics -placement
 }
 proc estimate_platform_wires {} {

@@ -42,9 +42,41 @@ proc electrical {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 puts "pins over a slew or capacitance limit: [electrical]"
-if {[hold_wns] >= $hold_eco_margin && [setup_wns] >= $setup_eco_margin && [electrical] == 0} {
+
+# clock: the tree stage splits tree nets on estimated wires (clock_balance.tcl); on the extracted wires a tree
+# net whose pins see more than the aim at SS is mended here in the same way. A clock gate takes the next drive
+# strength, a buffer with four loads or more gets a copy at the centroid of its farther half of loads, and a
+# buffer with fewer loads takes the next size. The aim is 5 ps under the clock-path limit, for the new wires.
+set clock_eco_aim 58.0
+set clock_eco_nets {}
+set clock_eco_cells 0
+set clock_eco_sized 0
+set clock_eco_left 0
+proc clock_nets_over_aim {} {
+  global block clock_eco_aim
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [clock_input_slew $net] > $clock_eco_aim} {
+      incr count
+    }
+  }
+  return $count
+}
+proc clock_input_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set clock_sizes [dict create \
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R \
+  ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
+puts "clock nets over $clock_eco_aim ps at SS: [clock_nets_over_aim]"
+if {[hold_wns] >= $hold_eco_margin && [setup_wns] >= $setup_eco_margin && [electrical] == 0 && [clock_nets_over_aim] == 0} {
   puts "hold at FF is [format %.1f [hold_wns]] ps and setup at SS [format %.1f [setup_wns]] ps, at or above\
-    their margins of $hold_eco_margin ps and $setup_eco_margin ps, and no pin is over a limit: no change"
+    their margins of $hold_eco_margin ps and $setup_eco_margin ps, no pin is over a limit and no clock net over its aim:\
+    no change"
   write_db $build/5_3_hold.odb
   exit
 }
@@ -56,6 +88,72 @@ foreach inst [$block getInsts] {
 }
 # the repairs swap masters, which the router's callback must see
 global_route -start_incremental
+
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match BUF* $master_name]} {
+    set out Y
+  } elseif {[string match ICG* $master_name]} {
+    set out GCLK
+  } else {
+    continue
+  }
+  set output [[$inst findITerm $out] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set slew [clock_input_slew $output]
+  if {$slew <= $clock_eco_aim} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$out eq "Y" && [llength $loads] >= 4} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set driver_position [lindex [$inst getLocation] $axis]
+    set order {}
+    foreach iterm $loads {
+      lappend order [list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $driver_position)}]]
+    }
+    set far [lrange [lsort -real -index 1 $order] [expr {[llength $order] / 2}] end]
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_$clock_eco_cells]
+    set net [odb::dbNet_create $block clknet_eco_$clock_eco_cells]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    incr clock_eco_cells
+    lappend clock_eco_nets $output
+    puts "clock net [$output getName]: [format %.1f $slew] ps at SS, [llength $far] of [llength $loads] loads to [$copy getName]"
+  } elseif {[dict exists $clock_sizes $master_name]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_sizes $master_name]]
+    puts "clock net [$output getName]: [format %.1f $slew] ps at SS, [$inst getName] from $master_name to [dict get $clock_sizes $master_name]"
+    incr clock_eco_sized
+  } else {
+    puts "clock net [$output getName]: [format %.1f $slew] ps at SS, left as it is"
+    incr clock_eco_left
+  }
+}
+puts "clock nets over $clock_eco_aim ps at SS: [llength $clock_eco_nets] split, $clock_eco_sized drivers sized up, $clock_eco_left left"
 
 # electrical: on full-2 the extracted wires put 19 pins of three nets, two of them on SDFHx1 outputs, over the
 # libraries' 320 ps slew limit at SS (up to 384 ps, against 216 ps on the placement estimate), so the repair of
@@ -122,6 +220,9 @@ foreach inst $changed {
     }
   }
 }
+foreach net $clock_eco_nets {
+  dict set nets [$net getName] $net
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -137,6 +238,6 @@ global_connect
 
 # on block-4, rsz::hold_buffer_count and the repair's own RSZ-0032 line gave 3 where the repair had added
 # 477 cells (its table counted 473 buffers by its last iteration), so the count is that of the new instances
-puts "hold buffers added: $added"
+puts "hold buffers added: [expr {$added - $clock_eco_cells}]"
 stop_on_route_violations $violations 5_3_hold
 write_db $build/5_3_hold.odb
