@@ -328,7 +328,7 @@ The tree is built to that plan in the tree stage:
    * - dummy loads
      - none
    * - wires
-     - estimated with the resistance and capacitance of M5 and routed on M4 to M7, with no non-default rule
+     - nets between buffers estimated with the resistance and capacitance of M5 and routed on M4 to M7, with no non-default rule; leaf nets routed on the signal layers, and timed at 80 ohm/um in the split rounds (below)
    * - gated trees of 400 registers or more
      - the gate moves up its own path, behind a ``BUFx12f`` of its own beside the driver, to the highest net that keeps its mean arrival within 10 ps of the reference
    * - delay chains
@@ -340,7 +340,9 @@ The leaves of 40 on a ``BUFx16f`` need one level fewer than the 24 on a ``BUFx12
 
 The clock-path slew limit for the constraints (``set_max_transition -clock_path``) is 63 ps. It goes into ``flow/constraints/common.sdc`` once an extracted, routed tree meets it; until then the constraints set none, and the clock report says so. The specification holds register clock pins to 60 ps at TT, and the slowest of them sit at the far end of a leaf wire, where the slew is set by the wire more than by the buffer. There the slew at SS is only 1.06 times that at TT: on run full-2 the worst register clock pin read 72.9 ps at SS in the flow's clock report and 68.5 ps at TT in sign-off, with 68.8 ps at FF. The limit at SS is therefore 60 ps times 1.06, rounded down. A buffer's own output transition is 1.42 times slower at SS than at TT (``BUFx16f_ASAP7_75t_L``, Liberty of both corners), so the same limit holds a driver-bound pin to about 44 ps at TT. An earlier limit of 85 ps took that ratio of 1.42 for the leaf pins too, and full-2, built to it, had 40 register clock pins over 60 ps at TT (design review, finding C6).
 
-Sign-off's electrical check reads the limit in every mode and corner, and ``clock_report.tcl`` measures it at every tree pin of the final layout. The tree is built to 55 ps at SS on estimated parasitics, 8 ps under the limit: full-2's routed tree read 0.8 ps more than the tree stage's estimate at its worst pin, and extraction of the routed block gave up to 7% more slew than the estimates on long nets (run post_trial), which is 4 ps at 55 ps. A tree net over the aim is split, or, where its only load is a buffer far from its driver, that buffer moves beside the driver, and a clock gate over the aim takes the next drive strength; this repeats until no net is over, and once more after the SRAM feeds. On run full-4, built this way with the limit in the run's constraints, the tree stage's estimate stayed under 62 ps at every tree pin and under 53 ps at every register clock pin, but the routed, extracted tree read 66.2 ps at SS on the register clock pins of one leaf of 35 registers spanning 59.7 um, which the estimate had put at 47 to 50 ps. The limit is therefore not in the constraints yet. A leaf that spans more than about 40 um needs a lower aim, or a split by span as well as by estimated slew.
+Sign-off's electrical check reads the limit in every mode and corner, and ``clock_report.tcl`` measures it at every tree pin of the final layout. The tree is built to 55 ps at SS on estimated parasitics, 8 ps under the limit. A tree net over the aim is split, or, where its only load is a buffer far from its driver, that buffer moves beside the driver, and a clock gate over the aim takes the next drive strength; this repeats until no net is over, and once more after the SRAM feeds. On run full-4, built this way on the platform's wire estimate with the limit in the run's constraints, the tree stage's estimate stayed under 62 ps at every tree pin and under 53 ps at every register clock pin, but the routed, extracted tree read 66.2 ps at SS on the register clock pins of one leaf of 35 registers spanning 59.7 um, which the estimate had put at 47 to 50 ps.
+
+The leaf nets were the cause. The global router keeps the clock layers, M4 to M7, for the nets between buffers only, and routes a leaf net, which reaches register pins, on the signal layers. On full-4's routed database its 268 leaf nets lay on M2 and M3, with about 130 vias each, and read a median of 73 ohm/um in extraction (the SPEF's resistance over the routed length; 80 ohm/um at the ninth decile), against the 32 ohm/um that the platform's estimate gives a signal net. On the four leaves compared, the wire capacitance was within 4% of the estimate and the driver's output slew within 1 ps, so the error lies in the resistance: the far registers of a leaf read up to 23 ps more than the estimate. The nets between buffers read a median of 28 ohm/um, against 19 ohm/um at M5. The split rounds therefore time the leaf nets at 80 ohm/um, the ninth decile, and go back to the platform's values after them. Timed so, the three leaves of full-4 that routed at 59 to 66 ps read 77 to 88 ps and are split, while each of the 259 leaves that read under 55 ps routed at 55.1 ps or less (53.9 ps on trial 5's 257). The nets between buffers keep the M5 estimate: timed at 30 ohm/um as well, the long nets near the root read up to 150 ps, which their routes on M6 and M7 do not reach, and the splits that followed overloaded the root net until the tree stage's report found three pins over 63 ps (run record full-5, first tree stage). What no estimate at the tree stage foresees, such as a detour (a net of trial 5 with a 35 um span routed on 72 um and read 64.6 ps), the hold ECO mends on the extracted wires (closure manual, Hold ECO).
 
 The Vt plan is set in the stage settings from the start:
 

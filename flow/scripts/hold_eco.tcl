@@ -44,9 +44,9 @@ proc electrical {} {
 puts "pins over a slew or capacitance limit: [electrical]"
 
 # clock: the tree stage splits tree nets on estimated wires (clock_balance.tcl); on the extracted wires a tree
-# net whose pins see more than the aim at SS is mended here in the same way. A clock gate takes the next drive
-# strength, a buffer with four loads or more gets a copy at the centroid of its farther half of loads, and a
-# buffer with fewer loads takes the next size. The aim is 5 ps under the clock-path limit, for the new wires.
+# net whose pins see more than the aim at SS is mended here once. A clock gate takes the next drive strength, a
+# buffer with four loads or more gets a copy that takes its farther half of loads, and a buffer with fewer loads
+# takes the next size. The aim is 5 ps under the clock-path limit, for the new wires.
 set clock_eco_aim 58.0
 set clock_eco_nets {}
 set clock_eco_cells 0
@@ -139,7 +139,20 @@ foreach inst [$block getInsts] {
       incr sum_x $x
       incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    # a leaf's copy sits among its registers. Any other copy sits beside its twin: placed among its loads, it
+    # hung a long wire on the net above, which trial 5's routed database then read at 63.5 ps
+    set leaf 1
+    foreach entry $far {
+      set master [[[lindex $entry 0] getInst] getMaster]
+      if {(![$master isSequential] && ![$master isBlock]) || [string match ICG* [$master getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    } else {
+      $copy setLocation {*}[$inst getLocation]
+    }
     $copy setPlacementStatus PLACED
     incr clock_eco_cells
     lappend clock_eco_nets $output
