@@ -1,6 +1,10 @@
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock-path slew: the specification's 60 ps at register clock pins at TT is 63 ps at SS, where the slew at the
+# far end of a leaf wire is 1.06 times that at TT
+set_max_transition -clock_path 63 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
