@@ -43,13 +43,15 @@ $(BUILD)/5_2_route.hash: $(BUILD)/5_1_grt.hash flow/scripts/detail_route.tcl $(p
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.hash $(BUILD)/5_1_grt.odb
 	$(call stage,detail_route)
 
-# hold on extracted parasitics, in two sessions (see the script)
+# hold on extracted parasitics, in four sessions (see the script)
 $(BUILD)/5_3_hold.hash: $(BUILD)/5_2_route.hash flow/scripts/hold_eco.tcl $(post_scripts) FORCE
 	$(stamp)
 
 $(BUILD)/5_3_hold.odb: $(BUILD)/5_3_hold.hash $(BUILD)/5_2_route.odb
 	mkdir -p $(BUILD)/logs
 	HOLD_ECO_STEP=extract $(openroad) flow/scripts/hold_eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_hold_extract.log
+	HOLD_ECO_STEP=clock $(openroad) flow/scripts/hold_eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_clock.log
+	HOLD_ECO_STEP=extract_clock $(openroad) flow/scripts/hold_eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_clock_extract.log
 	HOLD_ECO_STEP=repair $(openroad) flow/scripts/hold_eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_hold.log
 
 $(BUILD)/6_final.hash: $(BUILD)/5_3_hold.hash flow/scripts/finish.tcl $(post_scripts) FORCE

@@ -1,18 +1,26 @@
 # timing ECO on the routed database, against the parasitics extracted from its wires. Global routing repairs
 # on estimated parasitics; on block-3 extraction then left one SRAM address pin 1.9 ps short at FF, and on run
-# full-2 it left setup at SS 12.8 ps, 3 ps under release 1.0's. Two sessions: HOLD_ECO_STEP=extract writes the
-# SPEF (extraction drops the router's patches from the database in memory, so that session writes no database),
-# and HOLD_ECO_STEP=repair reads it, repairs slew and capacitance, swaps cells on the setup paths below their
-# margin to faster ones (mostly Vt swaps), buffers the hold endpoints below theirs, routes the changed nets again and writes 5_3_hold.odb.
+# full-2 it left setup at SS 12.8 ps, 3 ps under release 1.0's. Four sessions, since extraction drops the
+# router's patches from the database in memory and so a session that extracts writes no database:
+#   HOLD_ECO_STEP=extract        writes the SPEF of 5_2_route.odb
+#   HOLD_ECO_STEP=clock          mends the tree nets over their aim on it, routes them again, writes 5_3_clock.odb
+#   HOLD_ECO_STEP=extract_clock  writes the SPEF of 5_3_clock.odb
+#   HOLD_ECO_STEP=repair         repairs slew and capacitance, swaps cells on the setup paths below their margin to
+#                                faster ones (mostly Vt swaps), buffers the hold endpoints below theirs, routes the
+#                                changed nets again and writes 5_3_hold.odb
+# The clock has a session of its own because the nets of a mended tree net lose their parasitics: timed so, the
+# u_regressor branch of run full-5 arrived early in the repair, whose 11 ps of hold at FF read 1.5 ps extracted.
+set step $::env(HOLD_ECO_STEP)
 set ::clock_tree_built 1
-set input 5_2_route.odb
+set input [dict get {extract 5_2_route.odb clock 5_2_route.odb extract_clock 5_3_clock.odb repair 5_3_clock.odb} $step]
 source [file join [file dirname [info script]] open.tcl]
 set reports $build/reports
 file mkdir $reports
 set_propagated_clock [all_clocks]
-set spef $build/5_3_hold_start.spef
+set spef $build/[dict get {extract 5_3_hold_start clock 5_3_hold_start extract_clock 5_3_clock repair 5_3_clock} $step].spef
+set result [dict get {clock 5_3_clock repair 5_3_hold} $step]
 
-if {$::env(HOLD_ECO_STEP) eq "extract"} {
+if {$step in {extract extract_clock}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
@@ -75,10 +83,15 @@ set clock_sizes [dict create \
   ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R \
   ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
 puts "clock nets over $clock_eco_aim ps at SS: [clock_nets_over_aim]"
-if {[hold_wns] >= $hold_eco_margin && [setup_wns] >= $setup_eco_margin && [electrical] == 0 && [clock_nets_over_aim] == 0} {
+
+if {$step eq "clock" && [clock_nets_over_aim] == 0} {
+  puts "no tree net over the aim: no change"
+  write_db $build/5_3_clock.odb
+  exit
+}
+if {$step eq "repair" && [hold_wns] >= $hold_eco_margin && [setup_wns] >= $setup_eco_margin && [electrical] == 0} {
   puts "hold at FF is [format %.1f [hold_wns]] ps and setup at SS [format %.1f [setup_wns]] ps, at or above\
-    their margins of $hold_eco_margin ps and $setup_eco_margin ps, no pin is over a limit and no clock net over its aim:\
-    no change"
+    their margins of $hold_eco_margin ps and $setup_eco_margin ps, and no pin is over a limit: no change"
   write_db $build/5_3_hold.odb
   exit
 }
@@ -91,126 +104,128 @@ foreach inst [$block getInsts] {
 # the repairs swap masters, which the router's callback must see
 global_route -start_incremental
 
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[string match BUF* $master_name]} {
-    set out Y
-  } elseif {[string match ICG* $master_name]} {
-    set out GCLK
-  } else {
-    continue
-  }
-  set output [[$inst findITerm $out] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-  set slew [clock_input_slew $output]
-  if {$slew <= $clock_eco_aim} continue
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$out eq "Y" && [llength $loads] >= 2} {
-    if {[llength $loads] >= 4} {
-      set xs {}
-      set ys {}
-      foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-      set driver_position [lindex [$inst getLocation] $axis]
-      set order {}
-      foreach iterm $loads {
-        lappend order [list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $driver_position)}]]
-      }
-      set far [lrange [lsort -real -index 1 $order] [expr {[llength $order] / 2}] end]
+if {$step eq "clock"} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      set out Y
+    } elseif {[string match ICG* $master_name]} {
+      set out GCLK
     } else {
-      # two or three loads: the copy takes the farthest alone, so that its long wire leaves the others' net
-      lassign [$inst getLocation] driver_x driver_y
-      set order {}
-      foreach iterm $loads {
+      continue
+    }
+    set output [[$inst findITerm $out] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set slew [clock_input_slew $output]
+    if {$slew <= $clock_eco_aim} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$out eq "Y" && [llength $loads] >= 2} {
+      if {[llength $loads] >= 4} {
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set driver_position [lindex [$inst getLocation] $axis]
+        set order {}
+        foreach iterm $loads {
+          lappend order [list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $driver_position)}]]
+        }
+        set far [lrange [lsort -real -index 1 $order] [expr {[llength $order] / 2}] end]
+      } else {
+        # two or three loads: the copy takes the farthest alone, so that its long wire leaves the others' net
+        lassign [$inst getLocation] driver_x driver_y
+        set order {}
+        foreach iterm $loads {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend order [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        }
+        set far [lrange [lsort -integer -index 1 $order] end end]
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_$clock_eco_cells]
+      set net [odb::dbNet_create $block clknet_eco_$clock_eco_cells]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm Y] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $far {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
         lassign [[$iterm getInst] getLocation] x y
-        lappend order [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        incr sum_x $x
+        incr sum_y $y
       }
-      set far [lrange [lsort -integer -index 1 $order] end end]
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_$clock_eco_cells]
-    set net [odb::dbNet_create $block clknet_eco_$clock_eco_cells]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $net
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    # a leaf's copy sits among its registers. Any other copy sits beside its twin: placed among its loads, it
-    # hung a long wire on the net above, which trial 5's routed database then read at 63.5 ps
-    set leaf 1
-    foreach entry $far {
-      set master [[[lindex $entry 0] getInst] getMaster]
-      if {(![$master isSequential] && ![$master isBlock]) || [string match ICG* [$master getName]]} {
-        set leaf 0
+      # a leaf's copy sits among its registers. Any other copy sits beside its twin: placed among its loads, it
+      # hung a long wire on the net above, which trial 5's routed database then read at 63.5 ps
+      set leaf 1
+      foreach entry $far {
+        set master [[[lindex $entry 0] getInst] getMaster]
+        if {(![$master isSequential] && ![$master isBlock]) || [string match ICG* [$master getName]]} {
+          set leaf 0
+        }
       }
-    }
-    if {$leaf} {
-      $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      if {$leaf} {
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      } else {
+        $copy setLocation {*}[$inst getLocation]
+      }
+      $copy setPlacementStatus PLACED
+      incr clock_eco_cells
+      lappend clock_eco_nets $output
+      puts "clock net [$output getName]: [format %.1f $slew] ps at SS, [llength $far] of [llength $loads] loads to [$copy getName]"
+    } elseif {[dict exists $clock_sizes $master_name]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $clock_sizes $master_name]]
+      puts "clock net [$output getName]: [format %.1f $slew] ps at SS, [$inst getName] from $master_name to [dict get $clock_sizes $master_name]"
+      incr clock_eco_sized
     } else {
-      $copy setLocation {*}[$inst getLocation]
+      puts "clock net [$output getName]: [format %.1f $slew] ps at SS, left as it is"
+      incr clock_eco_left
     }
-    $copy setPlacementStatus PLACED
-    incr clock_eco_cells
-    lappend clock_eco_nets $output
-    puts "clock net [$output getName]: [format %.1f $slew] ps at SS, [llength $far] of [llength $loads] loads to [$copy getName]"
-  } elseif {[dict exists $clock_sizes $master_name]} {
-    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_sizes $master_name]]
-    puts "clock net [$output getName]: [format %.1f $slew] ps at SS, [$inst getName] from $master_name to [dict get $clock_sizes $master_name]"
-    incr clock_eco_sized
-  } else {
-    puts "clock net [$output getName]: [format %.1f $slew] ps at SS, left as it is"
-    incr clock_eco_left
   }
-}
-puts "clock nets over $clock_eco_aim ps at SS: [llength $clock_eco_nets] split, $clock_eco_sized drivers sized up, $clock_eco_left left"
+  puts "clock nets over $clock_eco_aim ps at SS: [llength $clock_eco_nets] split, $clock_eco_sized drivers sized up, $clock_eco_left left"
+} else {
+  # electrical: on full-2 the extracted wires put 19 pins of three nets, two of them on SDFHx1 outputs, over the
+  # libraries' 320 ps slew limit at SS (up to 384 ps, against 216 ps on the placement estimate), so the repair of
+  # the other stages, with its 15% margin, runs again on the extracted wires
+  if {[electrical] > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+    repair_design -verbose -slew_margin 15
+    puts "pins over a slew or capacitance limit after the repair: [electrical]"
+  }
 
-# electrical: on full-2 the extracted wires put 19 pins of three nets, two of them on SDFHx1 outputs, over the
-# libraries' 320 ps slew limit at SS (up to 384 ps, against 216 ps on the placement estimate), so the repair of
-# the other stages, with its 15% margin, runs again on the extracted wires
-if {[electrical] > 0} {
-  report_check_types -max_slew -max_capacitance -violators
-  repair_design -verbose -slew_margin 15
-  puts "pins over a slew or capacitance limit after the repair: [electrical]"
-}
+  # setup: faster cells, mostly Vt swaps from LVT to SLVT of the same footprint, and no new buffer. The few
+  # up-sizes are legalized with the other changed cells below
+  if {[setup_wns] < $setup_eco_margin} {
+    report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1
+    repair_timing -setup -setup_margin $setup_eco_margin -match_cell_footprint -skip_buffering -skip_gate_cloning \
+      -skip_pin_swap -skip_buffer_removal -skip_size_down -verbose -max_utilization 80
+    report_corners "after setup repair"
+  }
+  set start_setup [setup_wns]
 
-# setup: faster cells, mostly Vt swaps from LVT to SLVT of the same footprint, and no new buffer. The few
-# up-sizes are legalized with the other changed cells below
-if {[setup_wns] < $setup_eco_margin} {
-  report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1
-  repair_timing -setup -setup_margin $setup_eco_margin -match_cell_footprint -skip_buffering -skip_gate_cloning \
-    -skip_pin_swap -skip_buffer_removal -skip_size_down -verbose -max_utilization 80
-  report_corners "after setup repair"
-}
-set start_setup [setup_wns]
-
-# hold: rvt buffers alone, as in the routing stage's hold repair
-if {[hold_wns] < $hold_eco_margin} {
-  report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
-  set_dont_use [list *_ASAP7_75t_L *_ASAP7_75t_SL]
-  repair_timing -hold -verbose -hold_margin $hold_eco_margin -max_utilization 80
-  unset_dont_use [list *_ASAP7_75t_L *_ASAP7_75t_SL]
-  set_dont_use $dont_use_cells
-}
-report_corners "after repair, new nets unextracted"
-if {[setup_wns] < min($start_setup, 0.0)} {
-  error "the hold repair cost setup slack: [format %.1f [setup_wns]] ps against [format %.1f $start_setup] ps"
+  # hold: rvt buffers alone, as in the routing stage's hold repair
+  if {[hold_wns] < $hold_eco_margin} {
+    report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
+    set_dont_use [list *_ASAP7_75t_L *_ASAP7_75t_SL]
+    repair_timing -hold -verbose -hold_margin $hold_eco_margin -max_utilization 80
+    unset_dont_use [list *_ASAP7_75t_L *_ASAP7_75t_SL]
+    set_dont_use $dont_use_cells
+  }
+  report_corners "after repair, new nets unextracted"
+  if {[setup_wns] < min($start_setup, 0.0)} {
+    error "the hold repair cost setup slack: [format %.1f [setup_wns]] ps against [format %.1f $start_setup] ps"
+  }
 }
 
 # new and resized cells move in legalization, the others stay where they are
@@ -257,13 +272,17 @@ dict for {name net} $nets {
 }
 puts "[dict size $nets] nets routed again"
 global_route -end_incremental -verbose
-detailed_route -output_drc $reports/5_3_hold_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${result}_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $reports/5_3_antennas.rpt
+check_antennas -report_file $reports/[dict get {5_3_clock 5_3_clock_antennas 5_3_hold 5_3_antennas} $result].rpt
 global_connect
 
 # on block-4, rsz::hold_buffer_count and the repair's own RSZ-0032 line gave 3 where the repair had added
 # 477 cells (its table counted 473 buffers by its last iteration), so the count is that of the new instances
-puts "hold buffers added: [expr {$added - $clock_eco_cells}]"
-stop_on_route_violations $violations 5_3_hold
-write_db $build/5_3_hold.odb
+if {$step eq "clock"} {
+  puts "tree cells added: $added"
+} else {
+  puts "hold buffers added: $added"
+}
+stop_on_route_violations $violations $result
+write_db $build/$result.odb
