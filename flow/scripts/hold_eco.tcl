@@ -18,7 +18,6 @@ set reports $build/reports
 file mkdir $reports
 set_propagated_clock [all_clocks]
 set spef $build/[dict get {extract 5_3_hold_start clock 5_3_hold_start extract_clock 5_3_clock repair 5_3_clock} $step].spef
-set result [dict get {clock 5_3_clock repair 5_3_hold} $step]
 
 if {$step in {extract extract_clock}} {
   define_process_corner -ext_model_index 0 X
@@ -26,6 +25,7 @@ if {$step in {extract extract_clock}} {
   write_spef $spef
   exit
 }
+set result [dict get {clock 5_3_clock repair 5_3_hold} $step]
 
 read_spef -corner slow $spef
 read_spef -corner fast $spef
