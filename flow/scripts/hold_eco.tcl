@@ -272,7 +272,32 @@ dict for {name net} $nets {
 }
 puts "[dict size $nets] nets routed again"
 global_route -end_incremental -verbose
-detailed_route -output_drc $reports/${result}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# the router can stop at a pin without an access point on a net that was not touched (DRT-1231; on full-6 the
+# scan enable pin of a register beside a resized clock gate). That net then loses its wires too, and the router
+# runs again, up to three times.
+set attempt 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/${result}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  if {[incr attempt] > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "$message: no instance for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "pin $pin_name has no access point: net [$net getName] is routed again"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -verbose
+}
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/[dict get {5_3_clock 5_3_clock_antennas 5_3_hold 5_3_antennas} $result].rpt
 global_connect
