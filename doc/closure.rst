@@ -111,14 +111,16 @@ Detailed routing runs up to 64 iterations. The stage stops, after writing ``5_2_
 Hold ECO
 --------
 
-The routing stage repairs on global-route parasitics. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short of hold at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrived about 110 ps after the launching flop's. On full-2 it left setup at SS at +12.8 ps, 2.8 ps under release 1.0's +15.6 ps, and 19 pins over the libraries' 320 ps slew limit at SS on three long nets, where the placement estimate had read 216 ps (design review, finding C7). ``hold_eco.tcl`` therefore extracts the routed block in one session and, in a second one that reads the SPEF for both corners, mends the clock tree and repairs all three against the extracted wires:
+The routing stage repairs on global-route parasitics. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short of hold at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrived about 110 ps after the launching flop's. On full-2 it left setup at SS at +12.8 ps, 2.8 ps under release 1.0's +15.6 ps, and 19 pins over the libraries' 320 ps slew limit at SS on three long nets, where the placement estimate had read 216 ps (design review, finding C7). ``hold_eco.tcl`` therefore works on the extracted wires in four sessions, since a session that extracts drops the router's patches from its database in memory and so writes none: the first extracts the routed block; the second reads that SPEF for both corners, mends the clock tree (step 1 below), routes the mended nets again and writes ``5_3_clock.odb``; the third extracts that; the fourth reads its SPEF and makes the three repairs (steps 2 to 4). On full-5 the clock step first ran in the repair session, where the nets of the two mended tree nets had no parasitics: the ``u_regressor`` branch below them arrived early there, the repair reached +11.0 ps of hold at FF in its own constraints, and the finished block read +1.5 ps in the flow and +6.8 ps in sign-off.
 
-#. Every tree net whose pins read more than 58 ps at SS, 5 ps under the clock-path limit, is mended once: a clock gate takes the next drive strength, a buffer with four loads or more gets a copy that takes its farther half of loads, and a buffer with fewer loads takes the next size. A leaf's copy sits among its registers; any other copy sits beside its twin, since on trial 5's routed database a copy among its loads hung a long wire on the net above, which then read 63.5 ps. The tree stage cannot foresee a detour or a leaf that routes worse than its estimate (implementation manual, Clock tree plan). On trial 5's routed database (run record full-5, probe of the hold ECO) the step found 10 nets over the aim (58.5 to 70.0 ps), split five and sized up five drivers, and the finished block then read 58.0 ps at SS at its worst tree pin (53.6 ps at FF) against 70.0 ps before, with a spread of 58.4 ps. A first version that put every copy among its loads left one pin at 63.5 ps.
+
+
+#. Every tree net whose pins read more than 58 ps at SS, 5 ps under the clock-path limit, is mended once: a clock gate takes the next drive strength, a buffer with four loads or more gets a copy that takes its farther half of loads, a buffer with two or three loads a copy that takes the farthest, and a buffer with a single load the next size. On full-5's routed database the next size would have left a net of three loads 100 um wide at 63.2 ps (67.1 ps before), which is why a net of two or three loads is split. A leaf's copy sits among its registers; any other copy sits beside its twin, since on trial 5's routed database a copy among its loads hung a long wire on the net above, which then read 63.5 ps. The tree stage cannot foresee a detour or a leaf that routes worse than its estimate (implementation manual, Clock tree plan). On trial 5's routed database (run record full-5, probe of the hold ECO) the step found 10 nets over the aim (58.5 to 70.0 ps), split five and sized up five drivers, and the finished block then read 58.0 ps at SS at its worst tree pin (53.6 ps at FF) against 70.0 ps before, with a spread of 58.4 ps. A first version that put every copy among its loads left one pin at 63.5 ps.
 #. Every pin over a slew or capacitance limit is repaired as in the earlier stages, with the 15% slew margin (``repair_design``). On full-2's routed database this resized 3 cells and put 13 buffers in 14 nets, and left no pin over a limit; on full-4 it found 13 pins, resized 1 cell and put 15 buffers in 13 nets, and left none over a limit in its own count.
-#. Every setup endpoint below 20 ps at SS gets faster cells of the same footprint on its worst path (``repair_timing -setup -match_cell_footprint`` without buffering, cloning, pin swaps or down-sizing), mostly LVT cells swapped to their SLVT twins. On full-2's routed database this took 45 Vt swaps and one up-size on 7 endpoints, and setup from +12.8 ps to +20.3 ps; on full-4, 47 Vt swaps and 9 up-sizes took it from +12.8 ps to +20.1 ps, and the finished block read +20.0 ps. The margin is the +15.6 ps to keep, the 0.3 ps that release 1.0 lost from the routed extraction to sign-off (block-4), and 4 ps for the hold buffers that follow and load some of the same nets.
-#. Every hold endpoint below the 11 ps margin at FF (Repair, above) gets RVT buffers. On block-4 the stage found 480 endpoints below 10 ps and added 477 buffers, and sign-off read +9.1 ps. On full-2, with the new tree, it found 72 and added 70, and the finishing stage read +9.4 ps; on full-4 it added 48, and the finishing stage read +8.9 ps.
+#. Every setup endpoint below 20 ps at SS gets faster cells of the same footprint on its worst path (``repair_timing -setup -match_cell_footprint`` without buffering, cloning, pin swaps or down-sizing), mostly LVT cells swapped to their SLVT twins. On full-2's routed database this took 45 Vt swaps and one up-size on 7 endpoints, and setup from +12.8 ps to +20.3 ps; on full-4, 47 Vt swaps and 9 up-sizes took it from +12.8 ps to +20.1 ps, and the finished block read +20.0 ps; on full-5, from +6.2 ps after the clock session to +20.0 ps, which sign-off read too. The margin is the +15.6 ps to keep, the 0.3 ps that release 1.0 lost from the routed extraction to sign-off (block-4), and 4 ps for the hold buffers that follow and load some of the same nets.
+#. Every hold endpoint below the 11 ps margin at FF (Repair, above) gets RVT buffers. On block-4 the stage found 480 endpoints below 10 ps and added 477 buffers, and sign-off read +9.1 ps. On full-2, with the new tree, it found 72 and added 70, and the finishing stage read +9.4 ps; on full-4 it added 48, and the finishing stage read +8.9 ps. On full-5, with the 11 ps margin and the clock session before it, it added 125, the repair reached +11.0 ps and the finished block read +10.9 ps in the finishing stage and in sign-off.
 
-Setup may not fall below zero after the hold repair, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. The nets of a split tree net lose their wires too. If no pin is over a limit, no tree net over its aim, and hold at FF and setup at SS already meet their margins, it writes the database unchanged. The log counts the new instances other than the tree copies (``hold buffers added``), because the repair's own count (RSZ-0032) was wrong on block-4.
+Setup may not fall below zero after the hold repair, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. In the clock session, the net that a split copy took loads from loses its wires too. A clock session with no tree net over its aim writes its database unchanged, and so does a repair session with no pin over a limit and hold at FF and setup at SS at their margins. The repair session's log counts its new instances (``hold buffers added``), because the repair's own count (RSZ-0032) was wrong on block-4; the clock session's copies are counted apart (``tree cells added``).
 
 Finishing
 ---------

@@ -166,8 +166,8 @@ Release 1.0 closed with 8,704 hold buffers and a ``clk`` tree of 433 ps mean ins
    * - C3
      - A clock-path slew limit in the constraints is read by sign-off's electrical check in every mode and corner, and a failed item stays failed under the release bars, so it cannot stand as a listed miss.
      - serious
-     - The limit (63 ps at SS, finding C6) is derived in the implementation manual, the tree is built to 55 ps at SS on estimates, and the limit is committed only after an extracted, routed tree meets it. The project's clock report measures every tree pin on the final layouts in both modes and corners, and must fail with the limit lowered to 20 ps. Open: full-4's routed tree read 66.2 ps at one leaf, so the limit is not committed.
-     - full-2, full-4, ``make clock-report``
+     - The limit (63 ps at SS, finding C6) is derived in the implementation manual, the tree is built to 55 ps at SS on estimates, and the limit is committed only after an extracted, routed tree meets it. The project's clock report measures every tree pin on the final layouts in both modes and corners, and must fail with the limit lowered to 20 ps. full-4's routed tree read 66.2 ps at one leaf, so the limit waited; full-5's finished block read 62.0 ps at SS and 58.4 ps at FF at its worst tree pin (57.8 and 54.9 ps with an earlier version of the hold ECO), both sign-off runs passed, and the limit is in the constraints since.
+     - full-2, full-4, full-5, ``make clock-report``
    * - C4
      - The insertion delay of release 1.0 was quoted as growing from 397 ps at the tree stage to 433 ps in the closed block. The two figures came from different netlists. On the release's own databases the tree is the same cell for cell and the mean moves by 0.1 ps, so a tree that meets its targets at the tree stage can be routed.
      - moderate
@@ -181,10 +181,20 @@ Release 1.0 closed with 8,704 hold buffers and a ``clk`` tree of 433 ps mean ins
    * - C6
      - The first clock-path limit, 85 ps at SS, took the SS to TT ratio of a buffer's output transition (1.42) for every clock pin. The slowest register clock pins sit at the far end of a leaf wire, where that ratio is 1.06, so a tree that met 85 ps at SS (73.0 ps routed) had 40 register clock pins over the specification's 60 ps at TT (68.5 ps) in sign-off.
      - serious
-     - The limit is 63 ps at SS, derived from the ratio at the wire end, and the tree is built to 55 ps. Every net over the aim is split in rounds, also after the SRAM feeds. Open: on full-4 one leaf of 59.7 um span read 47 to 50 ps on the estimate and 60 to 66 ps extracted, so the aim does not yet hold for wide leaves.
+     - The limit is 63 ps at SS, derived from the ratio at the wire end, and the tree is built to 55 ps. Every net over the aim is split in rounds, also after the SRAM feeds. On full-4 one leaf of 59.7 um span read 47 to 50 ps on the estimate and 60 to 66 ps extracted, so the aim did not hold for wide leaves (finding C8).
      - full-2, full-4
    * - C7
      - The routed block's extracted wires gave up to 1.8 times the placement estimate's slew on three nets with long data and scan wires, two of them driven by ``SDFHx1`` flops: 19 pins over the libraries' 320 ps at SS, where the repair of the earlier stages had seen them under its margin.
      - moderate
      - The hold ECO stage repairs slew and capacitance on the extracted wires before its setup and hold repairs, with the same 15% margin.
      - full-2, full-4
+   * - C8
+     - The global router keeps the clock layers for the nets between buffers only and routes leaf nets on M2 and M3, where they read 73 ohm/um extracted against the 32 ohm/um of the estimate. The far registers of a leaf read up to 23 ps more than the tree stage had estimated, and one net between buffers read 35 ps more after a detour.
+     - serious
+     - The split rounds time leaf nets at 80 ohm/um, the ninth decile measured on full-4 (implementation manual, Clock tree plan). The hold ECO mends on the extracted wires every tree net over 58 ps at SS, in a session of its own that is routed and extracted again before the repairs (closure manual, Hold ECO).
+     - full-5 (leaf wire probe, hold ECO probe), ``make clock-report``
+   * - C9
+     - A tree net mended in the same session as the hold repair has no parasitics there, so the branch below it is timed early: on full-5 the repair reached +11.0 ps of hold at FF and sign-off read +6.8 ps.
+     - serious
+     - The clock step has its own session, and the repair reads the SPEF of the mended, rerouted tree.
+     - full-5
