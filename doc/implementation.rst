@@ -330,7 +330,9 @@ The tree is built to that plan in the tree stage:
    * - wires
      - nets between buffers estimated with the resistance and capacitance of M5 and routed on M4 to M7, with no non-default rule; leaf nets routed on the signal layers, and timed at 80 ohm/um in the split rounds (below)
    * - gated trees of 400 registers or more
-     - the gate moves up its own path, behind a ``BUFx12f`` of its own beside the driver, to the highest net that keeps its mean arrival within 10 ps of the reference
+     - the gate moves up its own path, behind a ``BUFx12f`` of its own beside the driver. Each candidate net is tried with the feed buffer in place and timed on the estimate, since the wire from the feed buffer to the gate, which stays where it is, and its slew at the gate come on top of the buffer's delay (run record full-6). The deepest tree moves first, to the highest net that keeps its mean within 10 ps of the reference, and its mean becomes the reference; every other gate goes to the net where its mean comes nearest that
+   * - splits after the SRAM feeds
+     - the copy of a net between buffers stays beside its twin, so that the balanced paths gain no wire; on full-5 two copies among their loads on the root's nets delayed the ``u_regressor`` branch by about 20 ps (run record full-6)
    * - delay chains
      - buffers are removed from the head of each chain while the registers behind it stay within 10 ps of the reference, once after the gates move and once more after the SRAM feeds are in
    * - registers far from their leaf
@@ -338,7 +340,7 @@ The tree is built to that plan in the tree stage:
 
 The leaves of 40 on a ``BUFx16f`` need one level fewer than the 24 on a ``BUFx12f`` of release 1.0. The builder's dummy loads (391 inverters in release 1.0) only balance capacitance between branches and draw power on every edge. The builder's clusters can take in a few registers 100 um away, whose clock pins then see the worst slew of the tree, which is why far registers move.
 
-The clock-path slew limit for the constraints (``set_max_transition -clock_path``) is 63 ps. It is in ``flow/constraints/common.sdc`` since run full-5, the first whose routed, extracted tree met it: 57.8 ps at SS and 54.9 ps at FF at the worst tree pin of the finished block, in both modes. The specification holds register clock pins to 60 ps at TT, and the slowest of them sit at the far end of a leaf wire, where the slew is set by the wire more than by the buffer. There the slew at SS is only 1.06 times that at TT: on run full-2 the worst register clock pin read 72.9 ps at SS in the flow's clock report and 68.5 ps at TT in sign-off, with 68.8 ps at FF. The limit at SS is therefore 60 ps times 1.06, rounded down. A buffer's own output transition is 1.42 times slower at SS than at TT (``BUFx16f_ASAP7_75t_L``, Liberty of both corners), so the same limit holds a driver-bound pin to about 44 ps at TT. An earlier limit of 85 ps took that ratio of 1.42 for the leaf pins too, and full-2, built to it, had 40 register clock pins over 60 ps at TT (design review, finding C6).
+The clock-path slew limit for the constraints (``set_max_transition -clock_path``) is 63 ps. It is in ``flow/constraints/common.sdc`` since run full-5, the first whose routed, extracted tree met it: 62.0 ps at SS and 58.4 ps at FF at the worst tree pin of the handed-over database, in both modes, and 50.1 ps of clock-pin slew at TT in sign-off. The specification holds register clock pins to 60 ps at TT, and the slowest of them sit at the far end of a leaf wire, where the slew is set by the wire more than by the buffer. There the slew at SS is only 1.06 times that at TT: on run full-2 the worst register clock pin read 72.9 ps at SS in the flow's clock report and 68.5 ps at TT in sign-off, with 68.8 ps at FF. The limit at SS is therefore 60 ps times 1.06, rounded down. A buffer's own output transition is 1.42 times slower at SS than at TT (``BUFx16f_ASAP7_75t_L``, Liberty of both corners), so the same limit holds a driver-bound pin to about 44 ps at TT. An earlier limit of 85 ps took that ratio of 1.42 for the leaf pins too, and full-2, built to it, had 40 register clock pins over 60 ps at TT (design review, finding C6).
 
 Sign-off's electrical check reads the limit in every mode and corner, and ``clock_report.tcl`` measures it at every tree pin of the final layout. The tree is built to 55 ps at SS on estimated parasitics, 8 ps under the limit. A tree net over the aim is split, or, where its only load is a buffer far from its driver, that buffer moves beside the driver, and a clock gate over the aim takes the next drive strength; this repeats until no net is over, and once more after the SRAM feeds. On run full-4, built this way on the platform's wire estimate with the limit in the run's constraints, the tree stage's estimate stayed under 62 ps at every tree pin and under 53 ps at every register clock pin, but the routed, extracted tree read 66.2 ps at SS on the register clock pins of one leaf of 35 registers spanning 59.7 um, which the estimate had put at 47 to 50 ps.
 

@@ -78,6 +78,7 @@ proc feed_buffer {name source pin} {
 # 8 ps under the clock-path limit (implementation manual, Clock tree plan), and the rounds go on until no net is
 # over.
 set tree_slew 55.0
+set split_beside 0
 # The rounds time leaf nets on the wire resistance measured on extracted, routed trees (implementation manual,
 # Clock tree plan): leaf nets route on m2 and m3 with a via at every register and read 73 ohm/um there (80 in
 # nine leaves of ten), against the 32 ohm/um that the platform's estimate gives them, while their wire
@@ -181,11 +182,21 @@ proc split_slow_nets {} {
         incr sum_y $y
       }
       # the copy sits among its loads, unless the net above cannot be split in turn (a clock gate's output, or
-      # a net of fewer than four loads), where a long wire to the copy would stay: there it stays beside its twin
+      # a net of fewer than four loads), where a long wire to the copy would stay: there it stays beside its twin.
+      # Once the branches are balanced (split_beside), the copy of a net between buffers stays beside its twin
+      # too, since a copy among its loads lengthens the path to them: after the sram feeds of full-5, two such
+      # copies on the root's nets delayed the u_regressor branch by about 20 ps.
       set parent [[$inst findITerm A] getNet]
       set parent_driver [$parent getFirstOutput]
-      if {$parent_driver ne "NULL" && ([string match ICG* [[[$parent_driver getInst] getMaster] getName]] ||
-          [llength [clock_loads $parent]] < 4)} {
+      set leaf 0
+      foreach entry $far {
+        set master [[[lindex $entry 0] getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          set leaf 1
+        }
+      }
+      if {($::split_beside && !$leaf) || ($parent_driver ne "NULL" && ([string match ICG* [[[$parent_driver getInst] getMaster] getName]] ||
+          [llength [clock_loads $parent]] < 4))} {
         $copy setLocation $driver_x $driver_y
       } else {
         $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
@@ -306,8 +317,26 @@ foreach gate $gates {
 puts [format "deepest gated tree: %s, %.1f ps mean with its gate on the root net" [$reference_gate getName] $reference]
 
 # large gated trees: the gate moves up its own path, behind a buffer of its own, to the highest net that keeps
-# the mean at the reference
+# the mean at the reference. Each trial is timed on the estimate with the feed buffer in place: the feed buffer
+# sits beside the net's driver and the gate stays where it is, so the wire between them and its slew at the gate
+# come on top of the buffer's delay. Predicted from the arrivals alone, the u_regressor gate went to a net where
+# its registers were to arrive at about 332 ps and arrived at 370 to 394 ps (runs full-4 and full-5). The
+# deepest tree moves first, to the highest net that keeps it at the reference, and the mean that its registers
+# reach becomes the reference; every other gate goes to the net of its path where its mean comes nearest that.
+proc group_mean {group} {
+  set sum 0.0
+  foreach register $group {
+    set sum [expr {$sum + [pin_arrival $register CLK]}]
+  }
+  return [expr {$sum / [llength $group]}]
+}
+set move_order [list $reference_gate]
 foreach gate $gates {
+  if {$gate ne $reference_gate} {
+    lappend move_order $gate
+  }
+}
+foreach gate $move_order {
   set group [dict get $gated $gate]
   if {[llength $group] < $gate_move_sinks} continue
   set pin [$gate findITerm CLK]
@@ -320,18 +349,41 @@ foreach gate $gates {
     set path [linsert $path 0 $net]
   }
   set before [mean_arrival $group]
+  # every net above the gate's own is tried, and the gate goes where its registers come nearest the reference
+  set best ""
   foreach net $path {
     if {$net eq $old} break
-    set delta [expr {[net_arrival $net] + $feed_delay - [pin_arrival $gate CLK]}]
-    if {$before + $delta >= $reference - $balance_tolerance} {
-      feed_buffer clkbuf_gate_[incr gate_feeds] $net $pin
-      shift_arrival $group $delta
-      puts [format "%s (%d registers) moved from %s to %s, mean %.1f to about %.1f ps" [$gate getName] [llength $group] \
-        [$old getName] [$net getName] $before [expr {$before + $delta}]]
-      break
+    set buffer [feed_buffer clkbuf_gate_trial $net $pin]
+    estimate_parasitics -placement
+    set after [group_mean $group]
+    if {$gate eq $reference_gate} {
+      set miss [expr {$after >= $reference - $balance_tolerance ? 0.0 : 1e9}]
+    } else {
+      set miss [expr {abs($after - $reference)}]
+    }
+    puts [format "  %s on %s: mean %.1f ps" [$gate getName] [$net getName] $after]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $net $miss $after]
+    }
+    set feed_net [[$buffer findITerm Y] getNet]
+    $pin disconnect
+    $pin connect $old
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $feed_net
+    if {$gate eq $reference_gate && $miss == 0.0} break
+  }
+  if {$best ne "" && [lindex $best 1] < abs($before - $reference)} {
+    lassign $best net miss after
+    feed_buffer clkbuf_gate_[incr gate_feeds] $net $pin
+    shift_arrival $group [expr {$after - $before}]
+    puts [format "%s (%d registers) moved from %s to %s, mean %.1f to %.1f ps" [$gate getName] [llength $group] \
+      [$old getName] [$net getName] $before $after]
+    if {$gate eq $reference_gate} {
+      set reference $after
     }
   }
 }
+estimate_parasitics -placement
 
 # buffers left without loads
 set removed 1

@@ -134,6 +134,7 @@ foreach entry $sram_clocks {
   incr index
 }
 puts "delay buffers removed after the sram feeds: [trim_delay_chains]"
+set split_beside 1
 puts "tree nets over $tree_slew ps at SS after the sram feeds: [split_slow_nets]"
 dict for {inst entry} $sram_targets {
   lassign $entry target launch
