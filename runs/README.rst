@@ -190,6 +190,22 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0
      - 0 router markers
      - 15,520 (61%)
+   * - :doc:`full-5`
+     - leaf nets timed on their extracted resistance, a clock session in the hold ECO; SIGNOFF PASS for both configurations with ``--record``, spread 78.8 ps at SS
+     - +20.0 (func); +20.6 after the ECO
+     - 0
+     - +10.9 at FF, 1,174 hold buffers
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 15,450 (61%)
+   * - :doc:`full-6`
+     - gate moves timed on the estimate, no copy among its loads after the SRAM feeds; routed with a 63.7 ps spread, sign-off not reached in this record
+     -
+     -
+     -
+     - 0
+     - 0 router markers
+     -
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
