@@ -198,3 +198,8 @@ Release 1.0 closed with 8,704 hold buffers and a ``clk`` tree of 433 ps mean ins
      - serious
      - The clock step has its own session, and the repair reads the SPEF of the mended, rerouted tree.
      - full-5
+   * - C10
+     - The spread of full-4 and full-5 (70.4 and 78.8 ps) came from the ``u_regressor`` gated branch: the gate move predicted its arrival without the wire from the feed buffer to the gate, and the split round after the SRAM feeds placed copies among their loads on the balanced path.
+     - moderate
+     - Gate moves are timed on the estimate with the feed buffer in place, the deepest tree first; after the SRAM feeds a copy of a net between buffers stays beside its twin. full-6's finished block read a 56.0 ps spread; no sign-off run covers it yet.
+     - full-6 (finishing stage)

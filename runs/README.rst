@@ -199,10 +199,10 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0 router markers, 0 deck markers judged
      - 15,450 (61%)
    * - :doc:`full-6`
-     - gate moves timed on the estimate, no copy among its loads after the SRAM feeds; routed with a 63.7 ps spread, sign-off not reached in this record
-     -
-     -
-     -
+     - gate moves timed on the estimate, no copy among its loads after the SRAM feeds; finished block at 56.0 ps spread and 59.1 ps worst tree slew at SS; sign-off not reached
+     - +20.9 (func, finishing stage)
+     - 0
+     - +11.0 at FF (finishing stage), 676 hold buffers by the stages' logs
      - 0
      - 0 router markers
      -

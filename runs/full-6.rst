@@ -1,7 +1,7 @@
 full-6: the gate moves timed on the estimate, and no copy among its loads after the SRAM feeds
 ==============================================================================================
 
-``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clone of main (``full7``) with two commits made in the clone only, on ``flow/scripts/clock_balance.tcl`` and ``flow/scripts/cts.tcl``. Synthesis, floorplan and placement were taken from full-4's build folder (same constraints, the clock-path limit included). The run was started to find the cause of the spread of full-4 and full-5 and to remove it. It had not reached sign-off when this record was written; what it reached is below.
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clone of main (``full7``) with two commits made in the clone only, on ``flow/scripts/clock_balance.tcl`` and ``flow/scripts/cts.tcl``. Synthesis, floorplan and placement were taken from full-4's build folder (same constraints, the clock-path limit included). The run was started to find the cause of the spread of full-4 and full-5 and to remove it. It reached the finishing stage and its clock report; it had not reached sign-off when this record was written.
 
 The cause, traced on full-5's tree
 ----------------------------------
@@ -40,3 +40,36 @@ Hold ECO
 --------
 
 The first clock session found five tree nets over 58 ps, split two and sized up three clock gates, and then stopped in detailed routing at a pin without an access point (DRT-1231, the scan enable pin of a register beside one of the resized gates), on a net that it had not touched. Commit a327549 on main makes the router's session route such a net again, up to three times, and the stage was run again from the routed database.
+
+The second run of the clock session hit the same pin, gave its net (``net7654``) to the router again as commit a327549 does, and the router then routed the whole block once more: 7,871 markers after its first pass, as in a full detailed route, and none at the end, about 30 minutes later than a clean clock session. It added 2 copies, for the nets ``clknet_split_45`` (67.7 ps, its farthest load to a copy) and ``clknet_split_20`` (60.8 ps, two of four loads), and sized up three clock gates. Extracted again, the repair session started at setup +14.7 ps and hold -0.6 ps at FF, found no pin over a limit, added 99 hold buffers and reached +20.9 ps and +11.0 ps with the new nets unextracted; the finishing stage read +20.9 ps and +11.0 ps, extracted.
+
+Finished block
+--------------
+
+``clock_report.tcl`` on the finishing stage's ``6_final.odb`` with its SPEF, run by hand in each mode and corner as soon as the stage had written them (before the leakage-recovery ECO, whose database is the handed-over one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ``clk`` min / mean / max
+     - spread
+     - SRAM clock pins
+     - worst tree slew
+   * - ``func``, SS
+     - 307.0 / 339.0 / 363.0 ps
+     - 56.0 ps
+     - 252 to 316 ps
+     - 59.1 ps
+   * - ``func``, FF
+     - 186.8 / 209.5 / 234.0 ps
+     - 47.3 ps
+     - 167 to 200 ps
+     - 53.2 ps
+   * - ``shift``, SS
+     - 323.3 / 337.3 / 360.3 ps
+     - 37.0 ps
+     - 252 to 316 ps
+     - 59.1 ps
+
+No tree pin is over 63 ps; the worst register clock pin reads 53.2 ps at SS. The spread of 56.0 ps meets the target of 70 ps, and the hold buffers of the three stages' logs come to 540 + 37 + 99 = 676. The run went on to the leakage-recovery ECO, the views and sign-off after this record was written, and the stop ended it; there is no sign-off reading of full-6, and its figures are the flow's own.

@@ -36,20 +36,20 @@ Open:
 
 Issue 13 asks for release 1.1: the frozen RTL with fewer hold buffers, a clock tree built to a plan with a clock-path slew limit, and lower clock and hold-buffer power. Release 1.1 has not been made, and the status below is still that of release 1.0. The flow on main has changed since release 1.0: the tree stage builds the tree to the plan of the implementation manual (Clock tree plan), splits tree nets to a slew aim of 55 ps at SS with leaf nets timed on their extracted resistance, leads the SRAM clocks ahead of their launching registers and stitches the scan chains again in tree order; the hold ECO stage mends tree nets over 58 ps on the extracted wires in a session of its own and then repairs slew, setup and hold. The clock-path limit of 63 ps at SS is in the constraints since commit e307dc7, and `runs/signoff.csv` comes from run full-5 (flow of commit eedde80).
 
-| figure | release-1 | full-4 | full-5 | full-6 (to routing) | 1.1 target |
+| figure | release-1 | full-4 | full-5 | full-6 (finishing stage, no sign-off) | 1.1 target |
 |---|---|---|---|---|---|
-| hold buffers | 8,704 | 1,011 | 1,174 | 577 by routing | at most 4,352 |
+| hold buffers | 8,704 | 1,011 | 1,174 | 676 (stages' logs) | at most 4,352 |
 | cells without taps and fill | 89,013 | 80,744 | 80,933 | | at most 85,000 |
-| `clk` mean insertion delay at SS (closed block) | 432.9 ps | 343.7 ps | 346.2 ps | 341.3 ps routed | at most 360 ps |
-| `clk` spread at SS | 110 ps | 70.4 ps | 78.8 ps | 63.7 ps routed | at most 70 ps |
-| worst clock-tree slew at SS, routed | not limited | 66.2 ps | 62.0 ps | 67.7 ps before the hold ECO | within 63 ps |
-| setup at SS / hold at FF, closed block | +15.6 / +9.1 ps | +20.0 / +8.9 ps (finishing stage) | +20.0 / +10.9 ps (sign-off) | | not worse |
+| `clk` mean insertion delay at SS (closed block) | 432.9 ps | 343.7 ps | 346.2 ps | 339.0 ps (before the ECO) | at most 360 ps |
+| `clk` spread at SS | 110 ps | 70.4 ps | 78.8 ps | 56.0 ps | at most 70 ps |
+| worst clock-tree slew at SS, routed | not limited | 66.2 ps | 62.0 ps | 59.1 ps | within 63 ps |
+| setup at SS / hold at FF, closed block | +15.6 / +9.1 ps | +20.0 / +8.9 ps (finishing stage) | +20.0 / +10.9 ps (sign-off) | +20.9 / +11.0 ps (finishing stage) | not worse |
 | setup / hold after the leakage-recovery ECO | +17.0 / +9.7 ps | | +20.6 / +10.9 ps | | not worse than the closed block |
 | workload power at TT: clock network, hold buffers, total (estimate) | 5.1, 0.45, 76.6 mW; 75.9 mW after the ECO | not run | 4.53, 0.15, 75.81 mW; 75.04 mW after the ECO | | each lower |
 | TT leakage before and after the ECO (estimate) | 1,394.5, 1,348.5 uW | | 1,392.8, 1,345.9 uW | | lower |
 | sign-off | PASS | not run: the clock report stopped it | PASS for both, with `--record` | not reached | PASS under `--release` |
 
-full-5 (run record full-5) meets every target of issue 13 but the spread: 78.8 ps at SS, through the `u_regressor` gated branch, as on full-4. Run record full-6 traces that branch: the gate move predicted its arrival without the wire from the gate's feed buffer to the gate, and the split round after the SRAM feeds placed two copies among their far loads on the path to it. full-6 times each gate move on the estimate and keeps those copies beside their twins; its routed tree had a spread of 63.7 ps and 577 hold buffers by routing, but its hold ECO stopped once at a pin without an access point (mended in commit a327549 and run again), and it had not reached sign-off when this was written. Its two changes are on main since commit ac5db62, so main's tree stage is no longer that of `runs/signoff.csv`. The spread target has had two misses (full-4, full-5), not the three that would let it stand as a listed miss, so no release run was made: the next step is a full run of main with `--record`, then the release run.
+full-5 (run record full-5) meets every target of issue 13 but the spread: 78.8 ps at SS, through the `u_regressor` gated branch, as on full-4. Run record full-6 traces that branch: the gate move predicted its arrival without the wire from the gate's feed buffer to the gate, and the split round after the SRAM feeds placed two copies among their far loads on the path to it. full-6 times each gate move on the estimate and keeps those copies beside their twins; its finished block read a spread of 56.0 ps and a worst tree slew of 59.1 ps at SS, with setup +20.9 ps and hold +11.0 ps in the finishing stage, after its hold ECO had stopped once at a pin without an access point (retried since commit a327549). The stop ended it before sign-off, so it has no sign-off reading. Its two changes are on main since commit ac5db62, so main's tree stage is no longer that of `runs/signoff.csv`. The spread target has had two misses (full-4, full-5), not the three that would let it stand as a listed miss, so no release run was made: the next step is a full run of main with `--record`, then the release run.
 
 ## Status
 
