@@ -383,7 +383,6 @@ foreach gate $move_order {
     }
   }
 }
-estimate_parasitics -placement
 
 # buffers left without loads
 set removed 1

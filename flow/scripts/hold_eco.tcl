@@ -82,9 +82,10 @@ proc clock_input_slew {net} {
 set clock_sizes [dict create \
   ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R \
   ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
-puts "clock nets over $clock_eco_aim ps at SS: [clock_nets_over_aim]"
+set over_aim [clock_nets_over_aim]
+puts "clock nets over $clock_eco_aim ps at SS: $over_aim"
 
-if {$step eq "clock" && [clock_nets_over_aim] == 0} {
+if {$step eq "clock" && $over_aim == 0} {
   puts "no tree net over the aim: no change"
   write_db $build/5_3_clock.odb
   exit
@@ -105,7 +106,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 if {$step eq "clock"} {
-  set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match BUF* $master_name]} {
