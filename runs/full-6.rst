@@ -73,3 +73,5 @@ Finished block
      - 59.1 ps
 
 No tree pin is over 63 ps; the worst register clock pin reads 53.2 ps at SS. The spread of 56.0 ps meets the target of 70 ps, and the hold buffers of the three stages' logs come to 540 + 37 + 99 = 676. The run went on to the leakage-recovery ECO, the views and sign-off after this record was written, and the stop ended it; there is no sign-off reading of full-6, and its figures are the flow's own.
+
+Runs full-7 and release-1.1 ran the same tree stage and hold ECO to the end on main (commit d893a89), and their finishing stage read the figures above to the tenth of a ps. Both passed sign-off.
