@@ -85,7 +85,7 @@ Timing is repaired in the same session as the tree, and again on the global-rout
 
 The slew margin is there because extraction of the routed block gave up to 7% more slew than the global-route estimate on long nets (run post_trial). Hold buffers are RVT because they sit on paths with slack and should not add leakage. The SRAM inputs need 50 ps of hold at every corner, which the flops that drive them do not give without help.
 
-The hold margin follows from what the closed block must keep and from what the last repair loses before sign-off. Release 1.0 signed off at +9.1 ps of hold at FF, and release 1.1 may not fall below it. The last repair, in the hold ECO below, times the nets of its new buffers on estimated parasitics, and extraction of the finished block then read 0.9 ps less on block-4 (+10.0 ps to +9.1 ps) and 0.6 ps less on full-2 (+10.0 ps to +9.4 ps). The margin is therefore 9.1 + 0.9 = 10 ps, and the earlier repairs use the same value so that the hold ECO has few endpoints left. On full-4 the finishing stage read 1.1 ps less than the repair (+10.0 ps to +8.9 ps), more than the 0.9 ps above, and full-4 has no sign-off reading; sign-off read +10.0 ps where the finishing stage read +9.4 ps on full-2. The hold ECO therefore aims at 9.1 + 1.1 ps, rounded up to 11 ps, and the earlier repairs keep 10 ps. The 8 ps of hold uncertainty in the constraints is separate from it and stays in every check.
+The hold margin follows from what the closed block must keep and from what the last repair loses before sign-off. Release 1.0 signed off at +9.1 ps of hold at FF, and release 1.1 may not fall below it. The last repair, in the hold ECO below, times the nets of its new buffers on estimated parasitics, and extraction of the finished block then read 0.9 ps less on block-4 (+10.0 ps to +9.1 ps) and 0.6 ps less on full-2 (+10.0 ps to +9.4 ps). The margin is therefore 9.1 + 0.9 = 10 ps, and the earlier repairs use the same value so that the hold ECO has few endpoints left. On full-4 the finishing stage read 1.1 ps less than the repair (+10.0 ps to +8.9 ps), more than the 0.9 ps above, and full-4 has no sign-off reading; sign-off read +10.0 ps where the finishing stage read +9.4 ps on full-2. The hold ECO therefore aims at 9.1 + 1.1 ps, rounded up to 11 ps, and the earlier repairs keep 10 ps. On release-1.1 the finishing stage read +11.0 ps and sign-off +9.8 ps, 1.2 ps less, so the margin held with 0.7 ps to spare. The 8 ps of hold uncertainty in the constraints is separate from it and stays in every check.
 
 Routing
 -------
@@ -118,9 +118,9 @@ The routing stage repairs on global-route parasitics. On block-3, extraction of 
 #. Every tree net whose pins read more than 58 ps at SS, 5 ps under the clock-path limit, is mended once: a clock gate takes the next drive strength, a buffer with four loads or more gets a copy that takes its farther half of loads, a buffer with two or three loads a copy that takes the farthest, and a buffer with a single load the next size. On full-5's routed database the next size would have left a net of three loads 100 um wide at 63.2 ps (67.1 ps before), which is why a net of two or three loads is split. A leaf's copy sits among its registers; any other copy sits beside its twin, since on trial 5's routed database a copy among its loads hung a long wire on the net above, which then read 63.5 ps. The tree stage cannot foresee a detour or a leaf that routes worse than its estimate (implementation manual, Clock tree plan). On trial 5's routed database (run record full-5, probe of the hold ECO) the step found 10 nets over the aim (58.5 to 70.0 ps), split five and sized up five drivers, and the finished block then read 58.0 ps at SS at its worst tree pin (53.6 ps at FF) against 70.0 ps before, with a spread of 58.4 ps. A first version that put every copy among its loads left one pin at 63.5 ps.
 #. Every pin over a slew or capacitance limit is repaired as in the earlier stages, with the 15% slew margin (``repair_design``). On full-2's routed database this resized 3 cells and put 13 buffers in 14 nets, and left no pin over a limit; on full-4 it found 13 pins, resized 1 cell and put 15 buffers in 13 nets, and left none over a limit in its own count.
 #. Every setup endpoint below 20 ps at SS gets faster cells of the same footprint on its worst path (``repair_timing -setup -match_cell_footprint`` without buffering, cloning, pin swaps or down-sizing), mostly LVT cells swapped to their SLVT twins. On full-2's routed database this took 45 Vt swaps and one up-size on 7 endpoints, and setup from +12.8 ps to +20.3 ps; on full-4, 47 Vt swaps and 9 up-sizes took it from +12.8 ps to +20.1 ps, and the finished block read +20.0 ps; on full-5, from +6.2 ps after the clock session to +20.0 ps, which sign-off read too. The margin is the +15.6 ps to keep, the 0.3 ps that release 1.0 lost from the routed extraction to sign-off (block-4), and 4 ps for the hold buffers that follow and load some of the same nets.
-#. Every hold endpoint below the 11 ps margin at FF (Repair, above) gets RVT buffers. On block-4 the stage found 480 endpoints below 10 ps and added 477 buffers, and sign-off read +9.1 ps. On full-2, with the new tree, it found 72 and added 70, and the finishing stage read +9.4 ps; on full-4 it added 48, and the finishing stage read +8.9 ps. On full-5, with the 11 ps margin and the clock session before it, it added 125, the repair reached +11.0 ps and the finished block read +10.9 ps in the finishing stage and in sign-off.
+#. Every hold endpoint below the 11 ps margin at FF (Repair, above) gets RVT buffers. On block-4 the stage found 480 endpoints below 10 ps and added 477 buffers, and sign-off read +9.1 ps. On full-2, with the new tree, it found 72 and added 70, and the finishing stage read +9.4 ps; on full-4 it added 48, and the finishing stage read +8.9 ps. On full-5, with the 11 ps margin and the clock session before it, it added 125, the repair reached +11.0 ps and the finished block read +10.9 ps in the finishing stage and in sign-off. On release-1.1 it added 99, and the finished block read +11.0 ps in the finishing stage and +9.8 ps in sign-off.
 
-Setup may not fall below zero after the hold repair, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. In the clock session, the net that a split copy took loads from loses its wires too. If the router stops at a pin without an access point (DRT-1231) on a net that the session did not touch, as full-6's clock session did at the scan enable pin of a register beside a resized clock gate, that pin's net loses its wires and the router runs again, up to three times. On full-6 the second run routed the whole block again (7,871 markers after its first pass, as in a full detailed route) instead of the changed nets alone (run record full-6). A clock session with no tree net over its aim writes its database unchanged, and so does a repair session with no pin over a limit and hold at FF and setup at SS at their margins. The repair session's log counts its new instances (``hold buffers added``), because the repair's own count (RSZ-0032) was wrong on block-4; the clock session's copies are counted apart (``tree cells added``).
+Setup may not fall below zero after the hold repair, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. In the clock session, the net that a split copy took loads from loses its wires too. If the router stops at a pin without an access point (DRT-1231) on a net that the session did not touch, as full-6's clock session did at the scan enable pin of a register beside a resized clock gate, that pin's net loses its wires and the router runs again, up to three times. On full-6 the second run routed the whole block again (7,871 markers after its first pass, as in a full detailed route) instead of the changed nets alone (run record full-6), and full-7 and release-1.1 did the same at the same pin, which costs about 30 minutes. A clock session with no tree net over its aim writes its database unchanged, and so does a repair session with no pin over a limit and hold at FF and setup at SS at their margins. The repair session's log counts its new instances (``hold buffers added``), because the repair's own count (RSZ-0032) was wrong on block-4; the clock session's copies are counted apart (``tree cells added``).
 
 Finishing
 ---------

@@ -157,27 +157,27 @@ Release 1.0 closed with 8,704 hold buffers and a ``clk`` tree of 433 ps mean ins
      - Chains stitched by location before the tree crossed gated branches at almost every hop. Two branches that part near the root lose about 20 ps at FF to the 5% derates of their unshared tree, so 4,001 scan inputs needed 6,256 buffers, although the nominal skew of most hops was under 10 ps.
      - moderate
      - The chains are stitched again in tree order after the tree, and each hop between leaves is accepted by its hold slack on the scan input at FF and SS with sign-off's derates and pessimism removal, with the 10 ps margin and no buffer.
-     - diagnosis-1, cts-1, full-2; the netlist scan shift simulation of every chain
+     - diagnosis-1, cts-1, full-2, release-1.1 (676 hold buffers in the closed block, 51 of them on 48 scan inputs); the netlist scan shift simulation of every chain
    * - C2
      - The SRAM clock pins hung on the deepest ungated branch and were clocked 50 to 107 ps after their launching registers at FF, against a 50 ps macro hold. 193 SRAM input pins needed 135 buffers.
      - moderate
      - Each SRAM is fed from the ungated net that leads its launching registers by about 30 ps at FF (50 ps at SS), derived in the closure manual from the macro hold, the uncertainty, the margin and the shortest launch. Where the nets near the SRAM cannot give it, hold repair covers the rest.
-     - cts-1, full-2
+     - cts-1, full-2, release-1.1 (no hold buffer chain ends at an SRAM input on the closed block, by ``hold_trace.tcl`` at FF)
    * - C3
      - A clock-path slew limit in the constraints is read by sign-off's electrical check in every mode and corner, and a failed item stays failed under the release bars, so it cannot stand as a listed miss.
      - serious
      - The limit (63 ps at SS, finding C6) is derived in the implementation manual, the tree is built to 55 ps at SS on estimates, and the limit is committed only after an extracted, routed tree meets it. The project's clock report measures every tree pin on the final layouts in both modes and corners, and must fail with the limit lowered to 20 ps. full-4's routed tree read 66.2 ps at one leaf, so the limit waited; full-5's finished block read 62.0 ps at SS and 58.4 ps at FF at its worst tree pin (57.8 and 54.9 ps with an earlier version of the hold ECO), both sign-off runs passed, and the limit is in the constraints since.
-     - full-2, full-4, full-5, ``make clock-report``
+     - full-2, full-4, full-5, release-1.1 (59.1 ps at SS and 53.2 ps at FF at the worst tree pin, both sign-off runs passed under the release bars), ``make clock-report``
    * - C4
      - The insertion delay of release 1.0 was quoted as growing from 397 ps at the tree stage to 433 ps in the closed block. The two figures came from different netlists. On the release's own databases the tree is the same cell for cell and the mean moves by 0.1 ps, so a tree that meets its targets at the tree stage can be routed.
      - moderate
      - The tree stage is judged by its hold buffers, mean insertion delay, spread and worst tree slew at SS on estimated parasitics, and global routing by its overflow and slack, before detailed routing starts. The growth is measured again on the first routed database of the new flow.
-     - diagnosis-1, cts-1, full-2 (335.1 ps mean and 51.2 ps spread at the tree stage, 334.4 ps and 53.1 ps routed and extracted)
+     - diagnosis-1, cts-1, full-2 (335.1 ps mean and 51.2 ps spread at the tree stage, 334.4 ps and 53.1 ps routed and extracted), release-1.1 (340.7 ps and 60.1 ps at the tree stage, 339.0 ps and 56.0 ps on the handed-over database)
    * - C5
      - A leakage-recovery ECO on a different closed block could hide a loss of setup or hold behind a changed start.
      - moderate
      - The ECO is judged against its own start, the new closed block: no loss of setup WNS, TNS or hold, and the Vt mix within the specification's limits, as its timing and leakage sessions check.
-     - full-2 (``eco/timing.rpt``, ``eco/leakage.rpt``)
+     - full-2, release-1.1 (``eco/timing.rpt``, ``eco/leakage.rpt``: setup +20.9 to +22.9 ps, hold +9.8 to +10.8 ps, leakage 3.4% lower)
    * - C6
      - The first clock-path limit, 85 ps at SS, took the SS to TT ratio of a buffer's output transition (1.42) for every clock pin. The slowest register clock pins sit at the far end of a leaf wire, where that ratio is 1.06, so a tree that met 85 ps at SS (73.0 ps routed) had 40 register clock pins over the specification's 60 ps at TT (68.5 ps) in sign-off.
      - serious
@@ -192,14 +192,14 @@ Release 1.0 closed with 8,704 hold buffers and a ``clk`` tree of 433 ps mean ins
      - The global router keeps the clock layers for the nets between buffers only and routes leaf nets on M2 and M3, where they read 73 ohm/um extracted against the 32 ohm/um of the estimate. The far registers of a leaf read up to 23 ps more than the tree stage had estimated, and one net between buffers read 35 ps more after a detour.
      - serious
      - The split rounds time leaf nets at 80 ohm/um, the ninth decile measured on full-4 (implementation manual, Clock tree plan). The hold ECO mends on the extracted wires every tree net over 58 ps at SS, in a session of its own that is routed and extracted again before the repairs (closure manual, Hold ECO).
-     - full-5 (leaf wire probe, hold ECO probe), ``make clock-report``
+     - full-5 (leaf wire probe, hold ECO probe), release-1.1, ``make clock-report``
    * - C9
      - A tree net mended in the same session as the hold repair has no parasitics there, so the branch below it is timed early: on full-5 the repair reached +11.0 ps of hold at FF and sign-off read +6.8 ps.
      - serious
      - The clock step has its own session, and the repair reads the SPEF of the mended, rerouted tree.
-     - full-5
+     - full-5, release-1.1 (sign-off hold +9.8 ps at FF against +11.0 ps in the finishing stage)
    * - C10
      - The spread of full-4 and full-5 (70.4 and 78.8 ps) came from the ``u_regressor`` gated branch: the gate move predicted its arrival without the wire from the feed buffer to the gate, and the split round after the SRAM feeds placed copies among their loads on the balanced path.
      - moderate
-     - Gate moves are timed on the estimate with the feed buffer in place, the deepest tree first; after the SRAM feeds a copy of a net between buffers stays beside its twin. full-6's finished block read a 56.0 ps spread; no sign-off run covers it yet.
-     - full-6 (finishing stage)
+     - Gate moves are timed on the estimate with the feed buffer in place, the deepest tree first. After the SRAM feeds, a copy of a net between buffers stays beside its twin.
+     - full-6 (finishing stage), full-7, release-1.1 (56.0 ps spread at SS on the handed-over database)

@@ -206,9 +206,25 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0
      - 0 router markers
      -
+   * - :doc:`full-7`
+     - main at commit d893a89 (the flow of full-6) with ``--record``; SIGNOFF PASS for both configurations, the same DEF as release-1.1
+     - +20.9 (func); +22.9 after the ECO
+     - 0
+     - +9.8 at FF, 676 hold buffers
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 15,413 (60.9%)
+   * - :doc:`release-1.1`
+     - release 1.1: ``make signoff SIGNOFF_ARGS=--release`` at commit d893a89 in a clean clone; SIGNOFF PASS of both under the release bars, spread 56.0 ps and mean 339.0 ps at SS
+     - +20.9 (func); +22.9 after the ECO
+     - 0
+     - +9.8 at FF, 676 hold buffers
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 15,413 (60.9%)
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
-The layout of block-4 after routing, without its fill (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red). The picture made from release-1's final database is the same file:
+The layout of block-4 after routing, without its fill (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red). The picture made from release-1's final database is the same file. That of release 1.1 is in run record release-1.1.
 
 .. image:: block-4.png
