@@ -413,6 +413,6 @@ The views are written from the database of the leakage-recovery ECO (``eco/6_fin
 Known limitations
 -----------------
 
-- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Six further draws of the same deck on the same layout found no judged marker and brought the windows checked to about 202 (run record release-1.1). The other 74 were not checked. The SRAM macros are black boxes in the GDS.
+- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Eight further draws of the same deck on the same layout found no judged marker and brought the windows checked to about 219 (run record release-1.1). The other 57 were not checked. The SRAM macros are black boxes in the GDS.
 - The SRAM macros have a typical timing view only. Every timing figure through them (set-up and hold at SS and FF, the Liberty views, the SRAM clock pins above), the power and the SRAM leakage are estimates. The constraints derate the macros by 10% to cover the missing corners.
 - Hold inside the block is +10.8 ps at FF in the handed-over database (+9.8 ps before the leakage-recovery ECO). Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.

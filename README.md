@@ -38,7 +38,7 @@ Closed: every check of the sign-off tool, for the closed block and for its ECO, 
 
 Open:
 
-- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Six further draws of the same deck (`--only drc --seed 2` to `7`) on the layout of release 1.1 found no judged marker and brought the windows checked to about 202. The other 74 were not checked (run record release-1.1). The SRAM macros are black boxes in the GDS.
+- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Eight further draws of the same deck (`--only drc --seed 2` to `9`) on the layout of release 1.1 found no judged marker and brought the windows checked to about 219. The other 57 were not checked (run record release-1.1). The SRAM macros are black boxes in the GDS.
 - Every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
 - Hold inside the block is +10.8 ps at FF in the handed-over database (+9.8 ps before the leakage-recovery ECO). The finishing stage's own extraction read +11.0 ps on the closed block, 1.2 ps more than sign-off. Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.
 - The clock-path slew limit of 63 ps holds with 3.9 ps to spare at SS (release-1.1).
