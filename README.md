@@ -30,7 +30,7 @@ Release 1.1 keeps the RTL (frozen at commit c9cf58d), the locked testbench, the 
 | the same after the ECO (estimate) | total 75.9 mW | 4.50, 0.146, 75.00 mW | each lower |
 | TT leakage before and after the ECO (estimate) | 1,394.5, 1,348.5 uW | 1,392.5, 1,345.4 uW | lower |
 
-Every target of issue 13 is met, and no item stands in `signoff/pending`. The clone of run release-1.1 was not placed beside the specification's locked limits, so its lock check read N/A where release-1's passed; `signoff lock` passes on commit d893a89. Run record release-1.1 gives the stages, the clock reports of every mode and corner and the power by group.
+Every target of issue 13 is met, and no item stands in `signoff/pending`. The clone of run release-1.1 was not placed beside the specification's locked limits, so its lock check read N/A where release-1's passed. A second call of the same command on the same commit, in a clean clone beside them, passed both sign-off runs with the lock check and built the same layout (run record release-1.1). Run record release-1.1 gives the stages, the clock reports of every mode and corner and the power by group.
 
 Handed over, from `make views` (in `build/grado_dpd/views`, written from the leakage-recovery ECO's database): the GDS, the LEF abstract, the netlist, Liberty at SS and FF, the SPEF, the constraints of modes `func` and `shift`, the leakage report and the pin table. The integration notes (`doc/integration.rst`) give the outline, pins, supply straps, clock insertion delays, scan chains, power and the known limitations.
 
