@@ -1,7 +1,7 @@
 full-7: main's flow to the end, with the record renewed
 =======================================================
 
-``make signoff NUM_CORES=6 SIGNOFF_ARGS=--record`` in a clone of main at commit d893a89, the tree stage of full-6 with the hold ECO's retry. Synthesis, floorplan and placement were taken from full-6's build folder (the stages' hashes are of their inputs' content, so make reran from the tree stage). It ran beside the first release call (below) and took 3 hours 32 minutes from the tree stage to the end of the second sign-off run.
+``make signoff NUM_CORES=6 SIGNOFF_ARGS=--record`` in a clone of main at commit d893a89, the tree stage of full-6 with the hold ECO's retry. Synthesis, floorplan and placement were taken from full-6's build folder (the stages' hashes are of their inputs' content, so make reran from the tree stage). It ran beside the first call of run release-1.1 and took 3 hours 32 minutes from the tree stage to the end of the second sign-off run.
 
 Its tree stage read the figures of full-6 (311.0 / 340.7 / 371.0 ps at SS, a spread of 60.1 ps, 540 hold buffers), and its hold ECO stopped at the same pin without an access point (``DRT-1231``, 26,228 markers after the retry's first pass, none at the end). The finished block's DEF (``6_final.def``) is the same, line for line, as that of the first release call at 8 threads from an empty build folder, so the flow gave the same layout at 6 and 8 threads and from copied or rebuilt placement.
 

@@ -183,7 +183,7 @@ What stays open
 - Hold at FF reads +9.8 ps in sign-off against +11.0 ps in the finishing stage's own extraction, 1.2 ps apart (full-5: 0.1 ps). The margin of 11 ps in the hold ECO left 0.7 ps above release-1's +9.1 ps.
 - The clock-path limit holds with 3.9 ps to spare at SS. The worst pin at SS is the input of the first buffer below a capture-memory clock gate, and at FF that of ``clkbuf_leaf_22_clk_regs``, which the hold ECO's copy drives alone.
 - SRAM clock leads at SS on the tree stage: 28 to 44 ps on eight SRAMs and 72 and 97 ps on the snapshot and matrix memories, against about 50 ps planned (run record full-6).
-- The hold ECO's retry at a pin without an access point routes the whole block again, as above. It ended clean, with no effect on the figures, but it costs about 30 minutes.
+- The hold ECO's retry at a pin without an access point routes the whole block again, as above. It ended clean, but it costs about 30 minutes, and the whole block's wires were routed again in that pass.
 - The DRC deck of the sign-off runs checked 56 of the die's 276 windows. Eight further draws of the same deck (``signoff run signoff/grado_dpd_vt.toml --only drc --seed N -j 3``, N from 2 to 9, each with its own ``--out``) on the ECO's GDS of this run passed with 0 judged markers (37,895 to 40,992 markers in 15 to 17 rules that stock blocks break). Counted by the place of each window's cut layout (``flow/scripts/drc_windows.py``, an approximate count), the sign-off draw and these eight checked 219 of the 276 windows, and the other 57 were not checked.
 - The sign-off notes that stop short of a proof are those of release 1.0 and are listed in the README.
 

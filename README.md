@@ -73,7 +73,7 @@ The figures below come from run release-1.1 (commit d893a89), the bench figures 
 | coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches | release-1.1 |
 | setup at SS, `clk` 941 ps, 28 ps uncertainty, 5% OCV | no violation | +20.9 ps func, +504.7 ps shift; +22.9 ps func after the ECO | release-1.1 |
 | hold at FF, 8 ps uncertainty | no violation | +9.8 ps, +10.8 ps after the ECO | release-1.1 |
-| port-register skew, clock-pin slew | 47 ps, 60 ps at TT | 21.4 ps at SS, 49.1 ps | release-1.1 |
+| port-register skew, clock-pin slew | 47 ps, 60 ps at TT | 21.4 ps at SS (23.8 ps at FF), 49.1 ps | release-1.1 |
 | clock-path slew (constraints) | 63 ps, every tree pin | 59.1 ps at SS, 53.2 ps at FF | release-1.1 |
 | DRC and LVS | clean | 0 markers judged (39,341 in rules that stock blocks break) on the 56 windows of 276 that the run draws, LVS trace passes | release-1.1 |
 | static IR drop | at most 3% per rail | 2.79% VDD, 2.60% VSS (estimate) | release-1.1 |
