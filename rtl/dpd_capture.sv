@@ -118,9 +118,6 @@ module dpd_capture (
   logic [31:0] buffer_data;
   logic        accept;
   logic        ignore;
-  logic [3:0]  window;
-  logic        window_end;
-  logic        late;
   logic        mark;
   logic        counting;
   logic        pair;
@@ -137,9 +134,8 @@ module dpd_capture (
   assign buffer_write = tx_valid & (state != STATE_IDLE);
   assign accept       = rise & armed;
   assign ignore       = rise & ~armed;
-  assign window_end   = (window == 4'd15);
-  assign late         = tx_valid & window_end;
-  assign mark         = (accept & tx_after_gap) | ((state == STATE_TRIGGERED) & (tx_after_gap | late));
+  // only a sample that follows a gap fixes the pairing, so a capture without one waits for the time-out
+  assign mark         = (accept | (state == STATE_TRIGGERED)) & tx_after_gap;
   assign counting     = mark | running;
 
   // the transmit sample of this edge enters first, then the observation is paired
@@ -182,15 +178,6 @@ module dpd_capture (
         default: begin
         end
       endcase
-    end
-  end
-
-  // edges since the trigger, held at 15
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      window <= 4'd1;
-    end else if (~window_end) begin
-      window <= window + 4'd1;
     end
   end
 
