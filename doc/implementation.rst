@@ -364,7 +364,7 @@ Global placement removes the synthesis buffers and runs timing-driven and routab
 Continuous integration
 ----------------------
 
-``make ci`` runs, in this order, the bench checks of ``signoff`` (lock, design and bench), the model's pytest, the flow through scan stitching after global placement, the plan check and ``signoff run --early`` on the stitched database. The flow itself fails on these conditions:
+``make ci`` runs, in this order, the checks of ``signoff`` on the RTL and the bench (lock, design, bench, coverage and mutants), the model's pytest, the flow through scan stitching after global placement, the plan check, the plan check on a moved outline (below) and ``signoff run --early`` on the stitched database. The flow itself fails on these conditions:
 
 - a constraint that matches nothing, in any stage that reads ``func.sdc``,
 - a macro outside the core, in an orientation other than R0 or MY, or overlapping another, at the floorplan,

@@ -170,6 +170,8 @@ All sample ports are sampled on the rising edge of ``clk``. The AHB-Lite ports a
 
 ``scan_en`` must be low in service. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``hclk``.
 
+The figures of this manual hold for ``hclk`` periods of 2.5 ns or more and ``clk`` periods of at most 1,100 ps. The wait states are those at the rated clocks.
+
 Resets
 ------
 
@@ -182,7 +184,7 @@ A compute reset returns every register of the compute domain to its reset value:
 AHB-Lite transfers
 ------------------
 
-The slave takes a transfer in the address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Every register and memory lives in the ``clk`` domain, so each transfer crosses the bridge: ``ahb_hreadyout`` is low from the first data-phase cycle until the access has completed in ``clk`` and the answer has returned, typically 5 to 7 ``hclk`` cycles. The next address phase may be presented in the last cycle of the data phase, as AHB-Lite allows.
+The slave takes a transfer in the address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Every register and memory lives in the ``clk`` domain, so each transfer crosses the bridge: ``ahb_hreadyout`` is low from the first data-phase cycle until the access has completed in ``clk`` and the answer has returned. At the rated clocks this takes 5 to 8 ``hclk`` cycles, the most for a memory-window read whose address phase is taken in the last data-phase cycle of the transfer before. The next address phase may be presented in the last cycle of the data phase, as AHB-Lite allows.
 
 A transfer ends with the two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) in these cases:
 
@@ -267,12 +269,12 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
      - ``UPDATE_CYCLES``
      - RO
      - 0x00000000
-     - [8:0] longest rank-one update of the last pass, in ``clk`` cycles
+     - [8:0] longest rank-one update completed in the last pass that reached its RLS run, in ``clk`` cycles
    * - 0x030
      - ``SATURATED``
      - RO
      - 0x00000000
-     - [15:0] regressor and error components saturated in the last pass
+     - [15:0] regressor and error components saturated in the last pass that reached its snapshots
    * - 0x040 to 0x054
      - ``BEAM``
      - RO
@@ -305,7 +307,7 @@ Each 64-bit memory word takes two 32-bit words of the map: bits [31:0] at the ev
    * - 0x1000 to 0x17FF
      - snapshot memory
      - 256 x 64
-     - a pass is running
+     - a pass, a beam-factor command or a P initialisation is running
    * - 0x1800 to 0x19FF
      - idle page of the path table
      - 64 x 64
@@ -348,7 +350,7 @@ Snapshot j holds the nine regressors (c = 0 to 8, in the coefficient order) and 
 Commands
 --------
 
-A write to ``CMD`` with exactly one bit set gives one command. A write with no bit or several bits set is refused. A refused command ends with ERROR and has no effect.
+A write to ``CMD`` gives one command. Bits [31:4] are ignored, and a write is refused unless exactly one of bits [3:0] is set. A refused command ends with ERROR and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +416,7 @@ Busy (``STATUS[4]``) is set in every state but idle. States 5 and 7 are never se
 Error codes
 -----------
 
-A pass that ends with an error leaves a, the tables and the active bank unchanged, and sets ``IRQ_STATUS[1]``. A pass that ends well sets ``IRQ_STATUS[0]``. The code stays in ``STATUS[15:12]`` until the next pass or command starts.
+A pass that ends with an error leaves a, the tables and the active bank unchanged, and sets ``IRQ_STATUS[1]``. A pass that ends well sets ``IRQ_STATUS[0]``. The code stays in ``STATUS[15:12]`` until the next pass or command starts, which sets it to 0.
 
 .. list-table::
    :header-rows: 1

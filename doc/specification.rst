@@ -26,7 +26,7 @@ Clocks and modes
 
 The two clocks are asynchronous. In service the transmit stream runs at 983.04 MS/s, so about one ``clk`` cycle in 13 has ``tx_valid`` low. Mode ``func`` has ``scan_en`` at 0 and mode ``shift`` has it at 1. Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes.
 
-Each clock is built as one register tree to these targets at the slow corner, in both modes. Every clock pin has a slew of at most 60 ps at the typical corner. Every port register, the first and last flop of each scan chain included, is clocked within 5% of the period of the mean arrival of the port registers of its clock (47 ps for ``clk``). No tree pin has a slew above the library limit of 320 ps. Insertion delay and the spread of arrival over all registers have no limit, and the project's clock report gives both for each clock, mode and corner. The constraints set no clock-path slew limit of their own.
+Each clock is built as one register tree to these targets at the slow corner, in both modes. Every clock pin has a slew of at most 60 ps at the typical corner. Every port register, the first and last flop of each scan chain included, is clocked within 5% of the period of the mean arrival of the port registers of its clock (47 ps for ``clk``). No tree pin has a slew above the library limit of 320 ps. Insertion delay and the spread of arrival over all registers have no limit, and the project's clock report gives both for each clock, mode and corner. The constraints limit the slew of every clock path to 63 ps, at every tree pin of both clocks.
 
 Every register has a synchronous reset or none. The compute reset ``rst`` comes from ``rst_n`` through the synchroniser ``dpd_sync`` and one distribution stage. The ``clk`` half of the bridge is reset by a synchronised copy of ``hresetn``, so that it always closes an open handshake. Each clock gate (``dpd_clock_gate``, the kit's ICG with its test enable on ``scan_en``) has its enable ORed with the reset of its domain, so gated registers see the reset. The reset lengths and dead times are given in the interface manual.
 

@@ -112,7 +112,7 @@ The slave in ``hclk`` moves through these states. ``ahb_hreadyout`` and ``ahb_hr
 
 ``ahb_htrans[0]`` is not read, because BUSY is treated as IDLE and SEQ as NONSEQ.
 
-The ``clk`` half takes one cycle to take the payload, one to decode it and one to carry it out, plus one more for the read data of a memory window. The refusals of the interface manual that need ``clk`` state are all made in the decode cycle, against the registers and the sequencer state of that cycle, and a refused transfer is answered at once. In the access cycle the register writes and commands take effect, register read data are loaded, and the window's enable is driven for one cycle. The window's read data are loaded in the following cycle, because the memories return data after the edge that follows the read. A transfer is answered with ERROR if ``rst`` is high in its access or data cycle. Register writes give way to ``rst``, and the window enables are gated by it, so nothing is written while the compute domain is in reset. With ``clk`` at 941 ps and ``hclk`` at 2.5 ns, ``ahb_hreadyout`` is low for 5 or 6 ``hclk`` cycles of an accepted transfer.
+The ``clk`` half takes one cycle to take the payload, one to decode it and one to carry it out, plus one more for the read data of a memory window. The refusals of the interface manual that need ``clk`` state are all made in the decode cycle, against the registers and the sequencer state of that cycle, and a refused transfer is answered at once. In the access cycle the register writes and commands take effect, register read data are loaded, and the window's enable is driven for one cycle. The window's read data are loaded in the following cycle, because the memories return data after the edge that follows the read. A transfer is answered with ERROR if ``rst`` is high in its access or data cycle. Register writes give way to ``rst``, and the window enables are gated by it, so nothing is written while the compute domain is in reset.
 
 Transfers are carried out one at a time and in bus order, so two requests never meet on one register inside the block. The held low half of the 64-bit windows is a single register shared by all of them. A low half written to one window and a high half written to another write the second window with the first one's low half. The held low half has no reset and is kept through both resets.
 
@@ -197,7 +197,7 @@ A pass ends early in the cases below. When several meet in one cycle, the first 
      - 4
      - 3 to 6
 
-Codes 3 to 5 also clear P-valid. An abort of a beam-factor or P-init command ends it the same way, with code 7 and ``IRQ_STATUS[1]``. An abort command while idle still sends ``abort`` to the units, and changes no status. An abort that arrives in the cycle of the builder's ``swap`` wins, and the swap and the commit are held back, so ``a`` always matches the active bank. An abort in state 4 clears P-valid whatever the phase of the update, so the outcome does not depend on bus timing. P-valid is also cleared when ``p_writing`` is high in the cycle of any ``abort`` pulse, because the engine then stops with P partly written.
+An end condition in the cycle of the capture's done wins over it. Codes 3 to 5 also clear P-valid. An abort of a beam-factor or P-init command ends it the same way, with code 7 and ``IRQ_STATUS[1]``. An abort command while idle still sends ``abort`` to the units, and changes no status. An abort that arrives in the cycle of the builder's ``swap`` wins, and the swap and the commit are held back, so ``a`` always matches the active bank. An abort in state 4 clears P-valid whatever the phase of the update, so the outcome does not depend on bus timing. P-valid is also cleared when ``p_writing`` is high in the cycle of any ``abort`` pulse, because the engine then stops with P partly written.
 
 The time-out counter is loaded by the arm command with 1024 T, where T is ``CAPTURE_CFG[31:16]``, and counts down once a cycle in states 1 and 2. A load of 0 disables it. When it reaches 0 the pass ends with code 2, 1024 T + 1 cycles after the arm command reaches the sequencer.
 

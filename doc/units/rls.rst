@@ -61,7 +61,7 @@ The reciprocal unit takes S and returns R and E with 1 / (lambda s) = R 2^-(27 +
 5. Second step: F = 2^30 - 1 - floor(T Y / 2^21), G = rne(L Y, 18), then R = rne(G F, 30).
 6. E = 10 - z.
 
-F stands for 2 - m y in Q1.29, with its last bit taken as a ones' complement. T Y / 2^21 stays below 2^30, and in the second step F differs from 2^29 by less than 2^15. R is within 2.8 units of its last place over the whole range of s and lambda.
+F stands for 2 - m y in Q1.29, with its last bit taken as a ones' complement. T Y / 2^21 stays below 2^30, and in the second step F differs from 2^29 by less than 2^15. R is within 3 units of its last place over the whole range of s and lambda. The largest error is 2.98 units, at lambda = 1 - 2^-13 and T = 537,828,443 with the nine bits of S below T set. It was found by ``tests/unit/rls/recip_bound.c``, which takes these steps for every T and every lambda, with the bits below T all clear and all set, since the error is monotonic in them.
 
 Coefficient update
 ~~~~~~~~~~~~~~~~~~
