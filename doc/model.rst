@@ -153,7 +153,7 @@ An abort in the table build, an abort during the updates and a code-4 overflow e
 Capture alignment
 -----------------
 
-The capture pairs the first observation taken at or after t0 + L with the marked sample. This is exact when each observation arrives a fixed number of cycles after its sample. When the observation converter sets its own gaps, the delay of a sample is L or L + 1 cycles, and the sample before the marked one arrives at t0 + L whenever it was delayed and no transmit gap lies between the two. Word 0 is then paired with the wrong observation and every later word follows it. In the test with the converter's pattern at phase 0.6 of a sample, 11 of 13 consecutive trigger edges give this result, and that test fails. A trigger on the first sample after a transmit gap always pairs correctly, which a second test confirms.
+``model/capture.py`` marks the first transmit sample at or after the trigger whose preceding edge had no sample, and pairs the first observation taken at or after t0 + L with it. The sample before the marked one was taken at t0 - 2 or earlier, so its observation has arrived by t0 + L - 1 for a delay of L or L + 1, and every later word follows in order. A capture whose transmit stream has no gap after the trigger marks no sample and does not end while the streams last, and the sequencer model ends the pass with the time-out (code 2) where one is set.
 
 Limits of the model
 -------------------

@@ -150,11 +150,11 @@ The capture unit (``dpd_capture``) stores 256 pairs of a transmit sample and its
 The observation of a transmit sample returns about a fixed loop delay after it. Both converters run on one sample clock, so the observation of a sample arrives L or L + 1 edges after the sample, where L is programmed in ``CAPTURE_CFG`` and the extra edge comes from the gaps, which each stream's clock crossing sets on its own. Counting samples alone cannot find the first pair, and a fixed delay alone cannot either, because the observation of the sample before the marked one can arrive at edge t0 + L. The capture is therefore aligned once, on a sample that follows a gap, and then counts samples:
 
 1. The first trigger while armed is accepted. A trigger while idle or while capturing is ignored and counted in ``TRIGGER_IGNORED``.
-2. The marked sample is the first transmit sample, taken at or after the edge that takes the trigger, whose preceding edge had ``tx_valid`` low. If no sample taken in the 16 edges from the trigger's edge on (T to T + 15) qualifies, the first sample taken at or after edge T + 15 is marked instead, because the streams then have no gaps and the delay is exactly L. Let t0 be the edge that takes the marked sample.
-3. The first observation taken at or after edge t0 + L is paired with the marked sample, and is written to capture word 0. The observation of the sample before it arrives at edge t0 + L - 1 or earlier, so it cannot be taken instead.
+2. The marked sample is the first transmit sample, taken at or after the edge that takes the trigger, whose preceding edge had ``tx_valid`` low. Let t0 be the edge that takes the marked sample.
+3. The first observation taken at or after edge t0 + L is paired with the marked sample, and is written to capture word 0. The sample before it was taken at edge t0 - 2 or earlier, so its observation arrives at edge t0 + L - 1 or earlier and cannot be taken instead.
 4. Each later observation is paired with the next transmit sample in the buffer and written to the next word, until word 255 is written.
 
-In service about one edge in 13 has ``tx_valid`` low, so the marked sample comes within 13 edges of the trigger.
+In service about one edge in 13 has ``tx_valid`` low, so the marked sample comes within a few tens of edges of the trigger. A transmit stream may have no gap at all, but the delay of each observation, L or L + 1, then cannot be told from the streams. No sample is marked until a transmit gap has passed, so such a capture waits, and the capture time-out or an abort ends the pass. It never ends with guessed pairs.
 
 The capture ends with error code 1 (slip) when an observation arrives with no unpaired transmit sample in the buffer, or when more than 64 transmit samples are unpaired after an edge. A sample taken at an edge enters the buffer before the observation taken at the same edge is paired. The time-out counts from the arm command.
 

@@ -4,7 +4,6 @@ from dataclasses import dataclass, field
 
 WORDS = 256
 BUFFER = 64
-WINDOW = 16
 
 SLIP = 1
 
@@ -39,7 +38,6 @@ class Capture:
         self.ignored = 0
         self.previous = 0
         self.previous_valid = False
-        self.trigger_edge = None
         self.pending = []
         self.remaining = 0
         self.result = None
@@ -73,12 +71,11 @@ class Capture:
 
         if rise and self.state == "armed":
             self.state = "triggered"
-            self.trigger_edge = edge
         elif rise:
             self.ignored = min(self.ignored + 1, 0xFFFF)
 
-        late = self.state == "triggered" and edge - self.trigger_edge >= WINDOW - 1
-        if self.state == "triggered" and tx_valid and (after_gap or late):
+        # only a sample that follows a gap fixes the pairing; without one the capture waits
+        if self.state == "triggered" and after_gap:
             self.state = "running"
             self.remaining = self.loop_delay
         elif self.state == "running":

@@ -17,7 +17,7 @@ Marking
 
 Each transmit sample carries a gap flag through the alignment stage. The flag is set when the sample is valid and ``tx_valid`` was low at the previous port edge. It is formed at every port edge in every state, so a gap just before the arm or the trigger counts, and ``tx_valid`` before the first port edge after a compute reset counts as low.
 
-A 4-bit counter is loaded with 1 when the trigger is accepted and advances at each later port edge until it holds at 15, so it reads k at port edge T + k. At edge T the sample is marked only if its gap flag is set. At later edges, until a sample is marked, a sample is marked if its gap flag is set or the counter has reached 15.
+From the port edge that takes the trigger on, until a sample is marked, a sample is marked if its gap flag is set. No other sample is marked, so a capture whose transmit stream has no gap stays in the capturing state until the sequencer's time-out or an abort ends it.
 
 Pairing
 ~~~~~~~
@@ -26,7 +26,7 @@ While the capture is armed or capturing, every valid transmit sample is written 
 
 The capture slips when an observation finds no unpaired transmit sample, or when more than 64 transmit samples are unpaired after an edge. Because the new sample is counted before the observation of the same edge pairs, a 65th sample that arrives together with a pairing observation does not slip.
 
-Without gaps the delay is exactly L, so L + 1 samples have entered when the first observation is paired, and L remain unpaired after that edge. The 64 entries therefore hold the largest loop delay of 63 cycles. In service about one edge in 13 has no transmit sample, so at L = 63 about 59 samples are unpaired after the first observation even when it arrives at t0 + L + 1, which leaves five entries for the observation stream to fall behind.
+Every observation arrives within L + 1 edges of its sample, and the observation of the sample taken at edge e - L - 1 is paired at edge e at the latest. At most L + 1 samples are therefore unpaired after any edge, and the 64 entries hold the largest loop delay of 63 cycles.
 
 Each pair is written to the capture memory as one word (layout in the interface manual), words 0 to 255 in order. A word is written into the memory at edge p + 3, where p is the port edge that took its observation.
 

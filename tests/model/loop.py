@@ -77,25 +77,29 @@ def marked_sample(edges=PASS_EDGES, trigger_edge=TRIGGER_EDGE, phase=0.0):
     """Index in the stream of the sample that a trigger at trigger_edge marks."""
     valid = pa.valid_pattern(edges, phase)
     edge = next(e for e in range(trigger_edge, edges)
-                if valid[e] and (e == 0 or not valid[e - 1] or e >= trigger_edge + 15))
+                if valid[e] and (e == 0 or not valid[e - 1]))
     return int(np.count_nonzero(valid[:edge]))
 
 
-def adapt(model, subarray, samples, init_p=True, pattern=None, **options):
+def adapt(model, subarray, samples, init_p=True, pattern=None, valid=None, delay=DELAY,
+          **options):
     """One pass over a fresh stream, after the pipeline is drained.
 
     P is initialised first if asked. The stream's first valid sample is
     sample 0 of samples, and its predistorted samples are the only ones the
-    subarray observes.
+    subarray observes. valid is the per-edge tx_valid of the pass, by
+    default the service pattern.
     """
     model.forward(idle())
     if init_p:
         assert model.write(block.CMD, block.INIT_P) == block.OKAY
     assert model.write(block.CMD, block.ARM) == block.OKAY
-    tx = transmit(samples, PASS_EDGES)
+    if valid is None:
+        valid = pa.valid_pattern(PASS_EDGES)
+    tx = pa.stream(samples[0], samples[1], valid)
 
     def observe(pd):
-        return pa.observation_stream(subarray, *pd, DELAY, pattern)
+        return pa.observation_stream(subarray, *pd, delay, pattern)
 
     return model.run_pass(tx, trigger_levels(PASS_EDGES), observe, **options)
 

@@ -3,8 +3,8 @@ import copy
 import numpy as np
 import pytest
 
-from loop import (PASS_EDGES, adapt, bring_up, coefficients, marked_sample, residual_db,
-                  segment)
+from loop import (DELAY, PASS_EDGES, TRIGGER_EDGE, adapt, bring_up, coefficients, marked_sample,
+                  residual_db, segment)
 from model import dpd as block
 from model import float_ref, pa, rls, table_builder
 from model.fixed import to_signed
@@ -50,6 +50,35 @@ def test_passes_reduce_the_residual(arg_b1, signal, capsys):
     assert abs(np.angle(beam, deg=True) - arg_b1) < 0.5
     assert all(later < earlier for earlier, later in zip(residuals, residuals[1:]))
     assert residuals[-1] < -38
+
+
+def test_full_rate_pass_with_late_observations(signal, capsys):
+    measure = segment(signal, *MEASURE)
+
+    # full rate, with the one transmit gap that alignment needs
+    valid = np.ones(PASS_EDGES, dtype=bool)
+    valid[TRIGGER_EDGE + 20] = False
+
+    residuals = []
+    captures = []
+    for delay in (DELAY, DELAY + 1):
+        subarray = pa.Subarray(arg_b1=120.0)
+        model, g = bring_up(subarray)
+        before = residual_db(model, subarray, g, measure)
+        result = adapt(model, subarray, segment(signal, 0, PASS_SAMPLES), valid=valid, delay=delay)
+        assert result.error == 0
+        assert model.write(block.CTRL, 0b10) == block.OKAY
+        residuals.append(residual_db(model, subarray, g, measure))
+        captures.append(list(model.capture_memory))
+
+    with capsys.disabled():
+        print(f"\nfull rate, residual before and after pass 1 with observation at L and L + 1 (dB):"
+              f" {figures([before] + residuals)}")
+
+    # a capture one sample out of step leaves the residual near 0 dB
+    assert abs(residuals[1] - residuals[0]) < 0.5
+    assert residuals[1] < before - 6
+    assert captures[1] == captures[0]
 
 
 def enabled_residual(model, subarray, g, measure, coefs=None):

@@ -149,6 +149,23 @@ def test_time_out_and_ignored_triggers(signal):
     assert model.read(block.STATUS)[0] >> 12 == block.TIMEOUT
 
 
+def test_capture_without_a_transmit_gap_times_out(signal):
+    subarray = pa.Subarray()
+    model, _ = bring_up(subarray)
+    assert model.write(block.CAPTURE_CFG, block.LATENCY + DELAY | 1 << 16) == block.OKAY
+    assert model.write(block.CMD, block.INIT_P) == block.OKAY
+    assert model.write(block.CMD, block.ARM) == block.OKAY
+
+    # full rate and observed at L + 1, so no sample after the trigger can be marked
+    edges = 1100
+    tx = pa.stream(*segment(signal, 0, edges), np.ones(edges, dtype=bool))
+    result = model.run_pass(tx, trigger_levels(edges),
+                            lambda pd: pa.observation_stream(subarray, *pd, DELAY + 1))
+    assert result.error == block.TIMEOUT
+    assert result.capture.words == []
+    assert model.read(block.STATUS)[0] >> 12 == block.TIMEOUT
+
+
 def test_capture_slips_on_an_early_observation(signal):
     subarray = pa.Subarray()
     model, _ = bring_up(subarray)

@@ -93,6 +93,7 @@ class CaptureCase:
         self.trigger = [0] * edges
         self.commands = {}
         self.check_pairs = False
+        self.check_open = False
         self.marked = None
 
     def lines(self):
@@ -118,12 +119,11 @@ class CaptureCase:
 
 
 def marked_edge(valid, trigger_edge):
-    """Edge of the transmit sample that a trigger at trigger_edge marks."""
+    """Edge of the transmit sample that a trigger at trigger_edge marks, or None without a gap."""
     for edge in range(trigger_edge, len(valid)):
-        after_gap = edge == 0 or not valid[edge - 1]
-        if valid[edge] and (after_gap or edge >= trigger_edge + 15):
+        if valid[edge] and (edge == 0 or not valid[edge - 1]):
             return edge
-    raise ValueError("no transmit sample after the trigger")
+    return None
 
 
 def transmit_stream(case, rng, tx_gap, trigger_edge):
@@ -136,8 +136,11 @@ def transmit_stream(case, rng, tx_gap, trigger_edge):
             case.tx[edge] = (1,) + value
             samples.append((edge, value))
     edge = marked_edge([valid for valid, _, _ in case.tx], trigger_edge)
-    marked = next(k for k, (sample_edge, _) in enumerate(samples) if sample_edge == edge)
     case.trigger[trigger_edge] = 1
+    if edge is None:
+        case.check_open = True
+        return samples, None
+    marked = next(k for k, (sample_edge, _) in enumerate(samples) if sample_edge == edge)
     case.check_pairs = True
     case.marked = samples[marked][1]
     return samples, marked
@@ -217,29 +220,46 @@ def capture_cases(rng):
         assert delays == {loop_delay, loop_delay + 1}, delays
         cases.append(case)
 
-    # no gaps, so the sample at T + 15 is marked and the delay is exactly L
-    always = [True] * 800
+    # one observation gap before the trigger puts every later sample at L + 1
+    late = [e != 20 for e in range(800)]
+
+    # no transmit gap after the trigger, so nothing is marked and the capture stays open
     case = CaptureCase("no_gaps", 800, 17)
     case.commands[10] = "arm"
-    assert delayed_streams(case, rng, lambda e: False, always, 30) == {17}
+    assert delayed_streams(case, rng, lambda e: False, late, 30) == {17, 18}
     cases.append(case)
 
-    # a gap at T + 15 moves the mark to T + 16, and one at T + 16 leaves it at T + 15
+    # a gap at T + 15 or T + 16 marks the sample after it
     for name, gap in (("gap_t15", 45), ("gap_t16", 46)):
         case = CaptureCase(name, 800, 9)
         case.commands[10] = "arm"
-        assert delayed_streams(case, rng, lambda e, gap=gap: e == gap, always, 30) == {9}
+        assert delayed_streams(case, rng, lambda e, gap=gap: e == gap, late, 30) == {9, 10}
+        cases.append(case)
+
+    # full rate at L + 1 with one transmit gap at T + 20
+    case = CaptureCase("late_full_rate", 800, 25)
+    case.commands[10] = "arm"
+    assert delayed_streams(case, rng, lambda e: e == 60, [e != 35 for e in range(800)], 40) == {25, 26}
+    cases.append(case)
+
+    # bursts of 24 samples and 2 idle edges, the second half of each burst observed at L + 1
+    for loop_delay in (0, 1, 25, 40):
+        case = CaptureCase("late_burst%d" % loop_delay, 800, loop_delay)
+        case.commands[10] = "arm"
+        converter = [(e - loop_delay) % 13 != 12 for e in range(800)]
+        delays = delayed_streams(case, rng, lambda e: e % 26 >= 24, converter, 54)
+        assert delays == {loop_delay, loop_delay + 1}, delays
         cases.append(case)
 
     # at L = 63 one observation gap leaves 64 samples unpaired with no slip, and a second one slips
     case = CaptureCase("full_hold", 800, 63)
     case.commands[10] = "arm"
-    assert delayed_streams(case, rng, lambda e: False, [e != 150 for e in range(800)], 30) == {63, 64}
+    assert delayed_streams(case, rng, lambda e: e == 31, [e != 150 for e in range(800)], 30) == {63, 64}
     cases.append(case)
 
     case = CaptureCase("full_slip", 800, 63)
     case.commands[10] = "arm"
-    delayed_streams(case, rng, lambda e: False, [e not in (150, 250) for e in range(800)], 30)
+    delayed_streams(case, rng, lambda e: e == 31, [e not in (150, 250) for e in range(800)], 30)
     case.check_pairs = False
     cases.append(case)
 
@@ -258,8 +278,8 @@ def capture_cases(rng):
     # triggers around arming: the one taken with arm is accepted, the one before is not
     case = CaptureCase("first_edge", 600, 4)
     for edge in range(case.edges):
-        case.tx[edge] = (1,) + sample(rng)
-        case.obs[edge] = (1,) + sample(rng)
+        case.tx[edge] = ((1,) + sample(rng)) if edge % 13 != 7 else (0, 0, 0)
+        case.obs[edge] = ((1,) + sample(rng)) if edge % 13 != 3 else (0, 0, 0)
     for edge in (2, 5, 9):
         case.trigger[edge] = 1
     case.trigger[20] = 1
@@ -272,8 +292,8 @@ def capture_cases(rng):
     # a level that rises one edge before arm and stays high is not a trigger
     case = CaptureCase("held_trigger", 500, 2)
     for edge in range(case.edges):
-        case.tx[edge] = (1,) + sample(rng)
-        case.obs[edge] = (1,) + sample(rng)
+        case.tx[edge] = ((1,) + sample(rng)) if edge % 13 != 7 else (0, 0, 0)
+        case.obs[edge] = ((1,) + sample(rng)) if edge % 13 != 3 else (0, 0, 0)
     for edge in range(29, 60):
         case.trigger[edge] = 1
     case.commands[30] = "arm"
@@ -294,7 +314,7 @@ def capture_cases(rng):
     # slip with more than 64 samples waiting
     case = CaptureCase("slip_full", 400, 10)
     for edge in range(case.edges):
-        case.tx[edge] = (1,) + sample(rng)
+        case.tx[edge] = ((1,) + sample(rng)) if edge != 13 else (0, 0, 0)
         case.obs[edge] = ((1,) + sample(rng)) if edge % 3 == 0 else (0, 0, 0)
     case.trigger[12] = 1
     case.commands[8] = "arm"
@@ -303,7 +323,7 @@ def capture_cases(rng):
     # observations that never come overflow the buffer after the loop delay
     case = CaptureCase("no_observation", 300, 30)
     for edge in range(case.edges):
-        case.tx[edge] = (1,) + sample(rng)
+        case.tx[edge] = ((1,) + sample(rng)) if edge != 13 else (0, 0, 0)
     case.trigger[12] = 1
     case.commands[8] = "arm"
     cases.append(case)
@@ -368,6 +388,9 @@ def run_capture(binary, case):
     mismatched = [n for n, word in image.items() if memory.get(n) != word]
     check(not mismatched, "%s: %d capture words differ, first %s" % (
         case.name, len(mismatched), mismatched[:1]))
+    if case.check_open:
+        last = unit.results[-1]
+        check(last.error is None and not last.words, "%s: capture ended with no transmit gap" % case.name)
     if case.check_pairs:
         words = unit.results[-1].words
         check(len(words) == 256, "%s: capture did not finish" % case.name)
