@@ -78,7 +78,7 @@
       "+test=reset_compute",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=capture",
+      "+test=capture,pairing",
       "+test=triggers",
       "+test=swap",
       "+test=rls_errors",

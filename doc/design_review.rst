@@ -121,8 +121,8 @@ Cases of the second reading
    * - S1
      - With tx_valid low in cycles 13, 26, 39 and so on, and observations 20 cycles after their samples, no single sample offset D pairs every trigger phase correctly.
      - serious
-     - The loop delay L is programmed in cycles. The first transmit sample at or after the trigger is paired with the first observation at or after L cycles later, and pairing then counts samples.
-     - ``capture``
+     - The loop delay L is programmed in cycles. The first transmit sample at or after the trigger that follows a gap is paired with the first observation at or after L cycles later, and pairing then counts samples.
+     - ``capture``, ``pairing``, model tests of capture pairing
    * - S2
      - b1 was computed inside the pass, after the snapshots had already used g, so a new beam used the old beam's error gain.
      - serious

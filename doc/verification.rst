@@ -3,7 +3,7 @@ Grado-DPD verification
 
 The top-level testbench ``grado_dpd_tb`` (``tb/grado_dpd_tb.sv``) drives ``grado_dpd`` at its ports only and checks it against the reference model in ``model/``. It was written from the specification and the interface manual. The bench cannot call Python, so ``model/gen_cases.py`` computes every stimulus and every expected result with the reference model and writes them to ``tests/cases/NAME.hex``, one file a run, which the bench loads with ``$readmemh``. The files are regenerated with ``python3 model/gen_cases.py`` and are committed.
 
-Each run is selected by ``+test=NAME``. The clock ``clk`` takes its period from ``+period_ns`` (0.941 ns in every sign-off run) and ``hclk`` runs at 2.5 ns, asynchronous to it. Every run starts with both resets asserted, ``rst_n`` for 12 cycles of ``clk`` and ``hresetn`` for 8 cycles of ``hclk``, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 150 us of simulated time, about twice the longest run.
+Each run is selected by ``+test=NAME``. Runs given as a comma-separated list (``+test=capture,pairing``) follow each other in one simulation, each from its own power-on reset. The sign-off list runs ``capture`` and ``pairing`` together in this way, because the sign-off command takes at most twelve runs. The clock ``clk`` takes its period from ``+period_ns`` (0.941 ns in every sign-off run) and ``hclk`` runs at 2.5 ns, asynchronous to it. Every run starts with both resets asserted, ``rst_n`` for 12 cycles of ``clk`` and ``hresetn`` for 8 cycles of ``hclk``, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 200 us of simulated time, about twice the longest run.
 
 Vectors
 -------
@@ -46,7 +46,7 @@ Runs
    * - run
      - stimulus and checks
    * - ``workload``
-     - One sample per cycle throughout. A pass of 25 snapshots from reset in bypass, bypass cleared, a second pass of 25 snapshots whose swap falls under the traffic. Prints ``FIGURE forward_samples_per_cycle``, ``FIGURE forward_latency_cycles`` and ``FIGURE update_cycles`` (the longest value read from ``UPDATE_CYCLES``).
+     - One sample per cycle, except that each pass is armed and triggered on a copy of the stream that lacks the sample two cycles after the trigger, so that the capture has a sample to mark. A pass of 25 snapshots from reset in bypass, bypass cleared, a second pass of 25 snapshots whose swap falls under the traffic. Prints ``FIGURE forward_samples_per_cycle`` (output samples per cycle, leaving out the idle input cycle of each pass), ``FIGURE forward_latency_cycles`` and ``FIGURE update_cycles`` (the longest value read from ``UPDATE_CYCLES``).
    * - ``ahb``
      - Reset values, read-write masks, every read-only register, every ERROR case of the manual (size, alignment, holes in the map, write to read-only, read of ``CMD``, refused commands, bypass cleared with no build, windows of a busy memory), every window at walking addresses, the low-then-high rule, the idle page of the path table, back-to-back transfers mixed with IDLE, BUSY and SEQ, transfers to another slave with wait states, the interrupt, a beam-factor command that saturates, one on a page whose quintic products p u are all ties that round down to even (the real part in half of the elements, the imaginary part in the other half), and every arm refusal of ``SNAPSHOT_CFG`` and s.
    * - ``reset_compute``
@@ -57,6 +57,8 @@ Runs
      - Both resets with a read in flight, compute reset first, fabric reset first, and both at once, each followed by reset values, and a pass at the end.
    * - ``capture``
      - ``tx_valid`` low every 13 cycles; observations exactly L cycles later, then with their own gaps 6 cycles later, then with L = 40 after 300 idle cycles. Every capture word is read back, and the snapshots of the first pass.
+   * - ``pairing``
+     - A sample in every cycle with every observation L + 1 cycles late (L = 25), first with a one-cycle transmit gap 3 cycles after the trigger, then with a two-cycle gap 20 cycles after it, then with no gap, which must end with code 2 at the time-out and leave the capture memory unchanged. Then bursts of 24 samples in 26 cycles, the first 12 of each burst observed L cycles later and the others L + 1 cycles later, triggered on the third sample of a burst at six places, with L = 0, 40 and 63. The generator builds each expected capture word from the streams alone, as the n-th sample from the first one after a gap with its own observation, and all 256 words of every pass are read back. The first pass runs to the end, and the other passes that capture are aborted in state 3.
    * - ``triggers``
      - Triggers while idle, a 4-cycle trigger raised in the first cycle of its phase after the arm command, triggers while capturing and during the updates, and one after the pass, each counted in ``TRIGGER_IGNORED``.
    * - ``swap``
@@ -81,7 +83,7 @@ Review findings
    * - R1 conjugate model
      - every pass of every run, bit-exact against the model
    * - R2 pairing by cycle
-     - ``capture``, ``swap``
+     - ``capture``, ``swap``, ``pairing``
    * - R3 stale transmit samples
      - ``capture`` (after 300 idle cycles), ``triggers`` (trigger right after the arm)
    * - R4 bank mux one cycle early
@@ -126,7 +128,7 @@ Review findings
 Limits
 ------
 
-States 5 and 7 each last one cycle, so an abort cannot be aimed at them over AHB. The ``abort`` run sends its last abort as soon as a read no longer shows state 4 and accepts either outcome, aborted with a unchanged or complete with the new tables, whichever the final ``STATUS`` reports. The saturation of ``TRIGGER_IGNORED`` at 65,535 is not reached. The scan ports are not exercised. ``irq`` is compared only at rest, not in the cycles in which a status bit changes. A compute reset is always asserted and released at a falling edge of ``clk``, so the runs do not vary its phase within the cycle.
+States 5 and 7 each last one cycle, so an abort cannot be aimed at them over AHB. The ``abort`` run sends its last abort as soon as a read no longer shows state 4 and accepts either outcome, aborted with a unchanged or complete with the new tables, whichever the final ``STATUS`` reports. The saturation of ``TRIGGER_IGNORED`` at 65,535 is not reached. A capture that waits for a transmit gap is ended only by its time-out, never by an abort. The scan ports are not exercised. ``irq`` is compared only at rest, not in the cycles in which a status bit changes. A compute reset is always asserted and released at a falling edge of ``clk``, so the runs do not vary its phase within the cycle.
 
 Three pieces of logic cannot change any port in any input sequence from reset, so no run can show a fault in them, and their mutants survive the sign-off mutant check.
 

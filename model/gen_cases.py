@@ -381,6 +381,11 @@ class Case:
         if end_state == 4:
             checks &= ~CHECK_MATRIX
 
+        # a capture that paired nothing leaves the words of the one before
+        captured = outcome["capture"]
+        if captured is None and checks & CHECK_CAPTURE:
+            captured = dpd.capture_memory
+
         base = PASS + PASS_SIZE * self.passes
         vectors = self.vectors
         vectors.put(base + P_TRIGGER, 0xFFFFFFFF if phase is None else phase)
@@ -395,7 +400,7 @@ class Case:
         vectors.put(base + P_STATUS, dpd.status())
         vectors.put(base + P_IRQ, 1 if dpd.error == 0 else 2)
         vectors.put(base + P_UPDATE, dpd.update_cycles)
-        vectors.put(base + P_WORDS, 0 if outcome["capture"] is None else len(outcome["capture"]))
+        vectors.put(base + P_WORDS, 0 if captured is None else len(captured))
         vectors.put(base + P_MASK, mask)
         vectors.put(base + P_GAIN_WORD, error_gain_word(dpd.g))
         for index, gap in ((P_TX_GAP, tx_gap), (P_OBS_GAP, obs_gap)):
@@ -408,7 +413,7 @@ class Case:
         if matrix is not None:
             vectors.block(base + P_MATRIX_IN, matrix)
         if checks & CHECK_CAPTURE:
-            vectors.block(base + P_CAPTURE, outcome["capture"])
+            vectors.block(base + P_CAPTURE, captured)
         if checks & CHECK_SNAPSHOT:
             vectors.block(base + P_SNAPSHOT, outcome["snapshots"])
         if checks & CHECK_GAIN:
@@ -429,6 +434,58 @@ def gaps_of_13(period, offset=0):
     return np.array([(c - offset) % 13 != 0 for c in range(period)])
 
 
+def bursts_of_24(period):
+    return np.array([c % 26 < 24 for c in range(period)])
+
+
+def observer_of_bursts(period, delay):
+    """obs_valid of a converter idle once in 13 edges, so that the first 12 samples of a burst
+    are observed delay edges later and the other 12 one edge later."""
+    return np.array([(c - delay) % 26 not in (12, 25) for c in range(period)])
+
+
+def own_pairs(stream, observed, delay, trigger, marked, tx_gap=None, obs_gap=None):
+    """The 256 capture words from the sample at cycle marked on, each with its own observation.
+
+    delay(cycle) is the number of edges from the sample taken at cycle to its observation. The
+    words are built from the streams alone, and the streams are checked to carry exactly one
+    observation for each transmit sample, at that delay.
+    """
+    period = stream.period
+    by_phase = dict(zip(stream.phases, stream.samples))
+
+    def sent(cycle):
+        return bool(stream.valid[cycle % period]) and not (tx_gap and tx_gap[0] <= cycle - trigger < tx_gap[1])
+
+    def seen(cycle):
+        return observed[cycle % period][0] and not (obs_gap and obs_gap[0] <= cycle - trigger < obs_gap[1])
+
+    # one observation for each sample and none for a gap
+    first = trigger - period
+    last = marked + 2 * period
+    arrivals = [cycle + delay(cycle) for cycle in range(first, last) if sent(cycle)]
+    assert len(set(arrivals)) == len(arrivals)
+    arrived = set(arrivals)
+    assert all(seen(cycle) == (cycle in arrived) for cycle in range(first + 64, last))
+
+    # the marked sample is the first after a gap at or after the trigger
+    assert sent(marked) and not sent(marked - 1)
+    assert not any(sent(cycle) and not sent(cycle - 1) for cycle in range(trigger, marked))
+
+    cycles = [cycle for cycle in range(marked, last) if sent(cycle)][:capture.WORDS]
+    pairs = []
+    for cycle in cycles:
+        tx_i, tx_q = by_phase[cycle % period]
+        _, obs_i, obs_q = observed[(cycle + delay(cycle)) % period]
+        pairs.append((tx_i, tx_q, obs_i, obs_q))
+
+    # neighbouring samples differ, so a word paired one sample off cannot match
+    for this, following in zip(pairs, pairs[1:]):
+        assert this[:2] != following[:2] and this[2:] != following[2:]
+    return [to_unsigned(tx_i, 16) << 48 | to_unsigned(tx_q, 16) << 32 | to_unsigned(obs_i, 16) << 16
+            | to_unsigned(obs_q, 16) for tx_i, tx_q, obs_i, obs_q in pairs]
+
+
 def diagonal_matrix(diagonal, off_diagonal=0):
     """45 matrix words with a real diagonal and one real value off the diagonal, Q8.22."""
     words = []
@@ -447,14 +504,23 @@ def workload():
     subarray = pa.Subarray(arg_b1=120.0, seed=1)
     stream = Stream(390, every_cycle(390), seed=11)
     case.stream(0, stream)
+
+    # the capture marks only a sample that follows a gap, so each pass is triggered on a copy
+    # of the stream that lacks the sample of phase 352
+    gapped = Stream(390, np.arange(390) != 352, seed=11)
+    gapped.set_samples(sample for phase, sample in zip(stream.phases, stream.samples) if phase != 352)
+    case.stream(1, gapped)
+
     case.setup(subarray)
-    observed = case.observations(0, stream, subarray)
-    case.add_pass(stream, observed, 0, phase=17)
+    observed = case.observations(0, gapped, subarray)
+    case.add_pass(gapped, observed, 0, phase=350)
     case.outputs(0, stream, 1)
+    case.outputs(1, gapped, 1)
     case.dpd.bypass = False
-    observed = case.observations(1, stream, subarray)
-    case.add_pass(stream, observed, 1, phase=203, checks=CHECK_MATRIX | CHECK_GAIN)
+    observed = case.observations(1, gapped, subarray)
+    case.add_pass(gapped, observed, 1, phase=350, checks=CHECK_MATRIX | CHECK_GAIN)
     case.outputs(0, stream, 2)
+    case.outputs(1, gapped, 2)
     return case.write()
 
 
@@ -522,6 +588,51 @@ def capture_run():
     observed = case.observations(2, stream, subarray, 40)
     case.add_pass(stream, observed, 2, phase=260, delay=40, checks=CHECK_MATRIX | CHECK_CAPTURE,
                   tx_gap=(-300, -3), obs_gap=(-260, 37))
+    return case.write()
+
+
+def pairing():
+    case = Case("pairing", 390)
+    subarray = pa.Subarray(arg_b1=75.0, seed=12)
+    steady = Stream(390, every_cycle(390), seed=25)
+    bursts = Stream(390, bursts_of_24(390), seed=26)
+    case.stream(0, steady)
+    case.stream(1, bursts)
+    case.setup(subarray)
+    dpd = case.dpd
+
+    # full rate with every observation L + 1 edges late, a gap before and after T + 15
+    late = case.observations(0, steady, subarray, 26)
+    for phase, gap, end_state in ((40, (3, 4), None), (120, (20, 22), 3)):
+        trigger = phase + 2 * steady.period
+        obs_gap = (gap[0] + 26, gap[1] + 26)
+        expected = own_pairs(steady, late, lambda cycle: 26, trigger, trigger + gap[1], gap, obs_gap)
+        if end_state is None:
+            outcome = case.add_pass(steady, late, 0, phase=phase, delay=25, count=4, tx_gap=gap, obs_gap=obs_gap,
+                                    checks=CHECK_MATRIX | CHECK_CAPTURE)
+        else:
+            outcome = case.add_pass(steady, late, 0, phase=phase, delay=25, tx_gap=gap, obs_gap=obs_gap,
+                                    end_state=end_state, checks=CHECK_CAPTURE)
+        assert outcome["capture"] == expected
+
+    # bursts of 24 with the second half of each observed one edge later, triggered on the third sample
+    index = 1
+    for delay, triggered in ((0, (1, 6, 11)), (40, (3, 9)), (63, (13,))):
+        observed = case.observations(index, bursts, subarray, delay, observer_of_bursts(390, delay))
+        for burst in triggered:
+            phase = 26 * burst + 2
+            trigger = phase + 2 * bursts.period
+            expected = own_pairs(bursts, observed, lambda cycle: delay + (cycle % 26 >= 12), trigger, trigger + 24)
+            outcome = case.add_pass(bursts, observed, index, phase=phase, delay=delay, end_state=3,
+                                    checks=CHECK_CAPTURE)
+            assert outcome["capture"] == expected
+        index += 1
+
+    # no gap at all, so nothing is marked and the capture memory keeps its words
+    assert steady.valid.all()
+    bank = dpd.bank
+    case.add_pass(steady, late, 0, phase=200, delay=25, count=4, capture_cfg=1 << 16 | 25, checks=CHECK_CAPTURE)
+    assert dpd.error == 2 and dpd.bank == bank
     return case.write()
 
 
@@ -792,7 +903,7 @@ def reset_both():
     return case.write()
 
 
-RUNS = [workload, ahb, reset_compute, reset_fabric, reset_both, capture_run, triggers, swap,
+RUNS = [workload, ahb, reset_compute, reset_fabric, reset_both, capture_run, pairing, triggers, swap,
         rls_errors, abort, bypass, forward_run]
 
 

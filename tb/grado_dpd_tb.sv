@@ -87,7 +87,7 @@ module grado_dpd_tb;
   localparam int SET_MATRIX = 64;
 
   localparam int STREAM_START = 40;
-  localparam real WATCHDOG_US = 150.0;
+  localparam real WATCHDOG_US = 200.0;
   localparam int LATENCY = 8;
 
   real period_ns;
@@ -237,6 +237,7 @@ module grado_dpd_tb;
   int          boundaries = 0;
   int          late_reset_outputs = 0;
   int unsigned outputs_valid = 0;
+  int unsigned idle_edges = 0;
   int unsigned first_taken_edge = 0;
   int unsigned first_output_edge = 0;
   bit          check_outputs = 1'b0;
@@ -264,6 +265,7 @@ module grado_dpd_tb;
     logic [63:0] word;
     bit dead;
     bit level;
+    bit send;
 
     clk_edge = clk_edge + 1;
     e = int'(clk_edge);
@@ -306,7 +308,8 @@ module grado_dpd_tb;
       tx_stream = tx_stream_next;
     end
     word = vec[V_TX + V_REGION * tx_stream + phase];
-    if (stream_on && cycle >= 0 && word[32] && !in_gap(cycle, tx_gap_from, tx_gap_to)) begin
+    send = stream_on && cycle >= 0 && word[32] && !in_gap(cycle, tx_gap_from, tx_gap_to);
+    if (send) begin
       tx_valid <= 1'b1;
       tx_i <= word[31:16];
       tx_q <= word[15:0];
@@ -314,6 +317,9 @@ module grado_dpd_tb;
       tx_valid <= 1'b0;
       tx_i <= 16'($urandom);
       tx_q <= 16'($urandom);
+    end
+    if (stream_on && cycle >= 0 && !send) begin
+      idle_edges++;
     end
 
     word = vec[V_OBS + V_REGION * obs_regime + phase];
@@ -921,6 +927,10 @@ module grado_dpd_tb;
       if (int'(status[3:0]) == state) begin
         break;
       end
+      if (status[3:0] == 4'd0) begin
+        fail($sformatf("state %0d not seen before the sequencer went idle with code %0d", state, status[15:12]));
+        break;
+      end
       if (int'(clk_edge) - start > limit_cycles) begin
         fail($sformatf("state %0d not seen in %0d cycles, state is %0d", state, limit_cycles, status[3:0]));
         break;
@@ -1189,6 +1199,46 @@ module grado_dpd_tb;
     ahb_wait(id, unused, error);
   endtask
 
+  // a pairing fault spoils every word, so the wrong words are counted and reported in one line
+  // to leave the error limit for the other checks
+  task automatic do_check_capture(input int vector, input int count, input string what);
+    int first_id;
+    int id;
+    int wrong = 0;
+    int first_wrong = -1;
+    logic [63:0] seen;
+    logic [63:0] first_seen;
+    logic [31:0] unused;
+    bit error;
+
+    first_id = issued;
+    for (int i = 0; i < count; i++) begin
+      ahb_issue(1'b0, WIN_CAPTURE + 14'(8 * i), 32'h0, id, ANSWER_OKAY, $sformatf("%s word %0d low half", what, i));
+      ahb_issue(1'b0, WIN_CAPTURE + 14'(8 * i + 4), 32'h0, id, ANSWER_OKAY, $sformatf("%s word %0d high half", what, i));
+    end
+    ahb_wait(id, unused, error);
+
+    for (int i = 0; i < count; i++) begin
+      id = first_id + 2 * i;
+      if (result_error[id % RESULTS] || result_error[(id + 1) % RESULTS]
+          || result_killed[id % RESULTS] || result_killed[(id + 1) % RESULTS]) begin
+        continue;
+      end
+      seen = {result_data[(id + 1) % RESULTS], result_data[id % RESULTS]};
+      if (seen !== vec[vector + i]) begin
+        if (first_wrong < 0) begin
+          first_wrong = i;
+          first_seen = seen;
+        end
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d of %0d words wrong, first word %0d: expected %h, seen %h",
+                     what, wrong, count, first_wrong, vec[vector + first_wrong], first_seen));
+    end
+  endtask
+
   task automatic do_check_pass(input int pass, input logic [31:0] status);
     int base = pass_base(pass);
     int checks = v32(base + P_CHECKS);
@@ -1213,13 +1263,13 @@ module grado_dpd_tb;
     if (data > 256) begin
       fail($sformatf("%s: UPDATE_CYCLES %0d is over 256", what, data));
     end
+    if ((checks & CHECK_CAPTURE) != 0) begin
+      do_check_capture(base + P_CAPTURE, v32(base + P_WORDS), {what, ": capture"});
+    end
     do_check_words(REG_BEAM, base + P_BEAM, 6, {what, ": BEAM"});
     do_check_words(REG_COEF, base + P_COEF, 18, {what, ": COEF"});
     if ((checks & CHECK_MATRIX) != 0) begin
       do_check_block(WIN_MATRIX, base + P_MATRIX, 45, {what, ": matrix"});
-    end
-    if ((checks & CHECK_CAPTURE) != 0) begin
-      do_check_block(WIN_CAPTURE, base + P_CAPTURE, v32(base + P_WORDS), {what, ": capture"});
     end
     if ((checks & CHECK_SNAPSHOT) != 0) begin
       do_check_block(WIN_SNAPSHOT, base + P_SNAPSHOT, 10 * int'(vec[base + P_SNAPSHOT_CFG][20:16]), {what, ": snapshot"});
@@ -1326,8 +1376,33 @@ module grado_dpd_tb;
 
   // start and end of every run
 
+  realtime run_started = 0.0;
+
   task automatic start_run();
     string file;
+
+    // a run that follows another in the same simulation starts from a quiet port
+    if (stream_on) begin
+      stream_on = 1'b0;
+      wait_clk(20);
+      tx_stream = 0;
+      tx_stream_next = 0;
+      obs_regime = 0;
+      trigger_length = 1;
+      extra_triggers.delete();
+      triggers_accepted = 0;
+      reset_shadow();
+      update_cycles_max = 0;
+      first_taken_edge = 0;
+      first_output_edge = 0;
+      wait_max = 0;
+      boundaries = 0;
+      for (int i = 0; i < 65536; i++) begin
+        vec[i] = '0;
+      end
+    end
+    run_started = $realtime;
+
     for (int i = 0; i < 16; i++) begin
       hist_taken[i] = 1'b0;
       hist_sample[i] = '0;
@@ -1348,33 +1423,50 @@ module grado_dpd_tb;
 
   task automatic end_run();
     wait_clk(20);
-    $display("longest transfer %0d hclk cycles, %0d output boundaries", wait_max, boundaries);
+    $display("%s: longest transfer %0d hclk cycles, %0d output boundaries", test, wait_max, boundaries);
     if (late_reset_outputs > 0) begin
       fail($sformatf("pd_valid was high after the fourth edge with rst_n low, in %0d resets", late_reset_outputs));
+      late_reset_outputs = 0;
     end
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %s: %0d errors", test, errors);
-    end
-    $finish;
   endtask
 
   // workload
 
+  // stream 1 is stream 0 without the sample two edges after the trigger, so that the capture can mark
+  // the next one. It starts at the phase 0 before the arm and stops at the one after the trigger, so
+  // that its gap is seen once.
+  task automatic workload_pass(input int pass);
+    while (stream_cycle() % stream_period != 0) begin
+      @(negedge clk);
+    end
+    switch_stream(1);
+    arm_pass(pass);
+    wait_trigger();
+    tx_stream_next = 0;
+    finish_pass(pass);
+  endtask
+
   task automatic test_workload();
     int unsigned window_edge;
     int unsigned window_outputs;
+    int unsigned window_idle;
     real samples_per_cycle;
     start_run();
     setup_adaptation();
+
+    // both ends of the window are taken just after a falling edge, where the edge and output counts agree
+    @(negedge clk);
     window_edge = clk_edge;
     window_outputs = outputs_valid;
-    run_pass(0);
+    window_idle = idle_edges;
+    workload_pass(0);
     set_bypass(1'b0);
-    run_pass(1);
+    workload_pass(1);
     @(negedge clk);
-    samples_per_cycle = real'(outputs_valid - window_outputs) / real'(clk_edge - window_edge);
+
+    // the idle edge of each capture is not continuous traffic
+    samples_per_cycle = real'(outputs_valid - window_outputs)
+                        / real'(clk_edge - window_edge - (idle_edges - window_idle));
     $display("FIGURE forward_samples_per_cycle %0.4f", samples_per_cycle);
     $display("FIGURE forward_latency_cycles %0d", first_output_edge - first_taken_edge);
     $display("FIGURE update_cycles %0d", update_cycles_max);
@@ -1687,6 +1779,42 @@ module grado_dpd_tb;
     run_pass(0);
     run_pass(1);
     run_pass(2);
+    end_run();
+  endtask
+
+  // pairing at a delay of L + 1 and of L and L + 1 mixed
+
+  task automatic test_pairing();
+    logic [31:0] status;
+    int unsigned armed_edge;
+    int elapsed;
+    start_run();
+    setup_adaptation();
+
+    // full rate, every observation L + 1 edges late
+    run_pass(0);
+    abort_pass(1, STATE_SNAPSHOTS);
+
+    // bursts of 24, the second half of each observed one edge later
+    switch_stream(1);
+    for (int pass = 2; pass < 8; pass++) begin
+      abort_pass(pass, STATE_SNAPSHOTS);
+    end
+
+    // no transmit gap, so the capture waits in state 2 for its time-out
+    switch_stream(0);
+    arm_pass(8);
+    armed_edge = clk_edge;
+    wait_idle(3000, status);
+    elapsed = int'(clk_edge - armed_edge);
+    if (elapsed < 1000 || elapsed > 1100) begin
+      fail($sformatf("capture time-out of 1024 cycles with no transmit gap seen after %0d cycles", elapsed));
+    end
+    if (states_seen.size() == 0 || states_seen[$] != STATE_CAPTURING) begin
+      fail("capture with no transmit gap did not end from state 2");
+    end
+    check_pass(8, status);
+    end_pass();
     end_run();
   endtask
 
@@ -2175,34 +2303,58 @@ module grado_dpd_tb;
     end_run();
   endtask
 
+  // runs given as a comma-separated list follow each other in one simulation
   initial begin
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
+    string list;
+    int start = 0;
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
     end
-    case (test)
-      "workload": test_workload();
-      "ahb": test_ahb();
-      "reset_compute": test_reset_compute();
-      "reset_fabric": test_reset_fabric();
-      "reset_both": test_reset_both();
-      "capture": test_capture();
-      "triggers": test_triggers();
-      "swap": test_swap();
-      "rls_errors": test_rls_errors();
-      "abort": test_abort();
-      "bypass": test_bypass();
-      "forward": test_forward();
-      default: begin
-        $display("BENCH FAIL unknown test %s", test);
-        $finish;
+
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list.getc(i) != ",") begin
+        continue;
       end
-    endcase
+      test = list.substr(start, i - 1);
+      start = i + 1;
+      case (test)
+        "workload": test_workload();
+        "ahb": test_ahb();
+        "reset_compute": test_reset_compute();
+        "reset_fabric": test_reset_fabric();
+        "reset_both": test_reset_both();
+        "capture": test_capture();
+        "pairing": test_pairing();
+        "triggers": test_triggers();
+        "swap": test_swap();
+        "rls_errors": test_rls_errors();
+        "abort": test_abort();
+        "bypass": test_bypass();
+        "forward": test_forward();
+        default: begin
+          $display("BENCH FAIL unknown test %s", test);
+          $finish;
+        end
+      endcase
+    end
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", list, errors);
+    end
+    $finish;
   end
 
+  // watchdog, restarted by every run
   initial begin
-    #(WATCHDOG_US * 1000.0);
-    $display("BENCH FAIL %s: watchdog after %0.0f us", test, WATCHDOG_US);
-    $finish;
+    forever begin
+      #1000.0;
+      if ($realtime - run_started > WATCHDOG_US * 1000.0) begin
+        $display("BENCH FAIL %s: watchdog after %0.0f us", test, WATCHDOG_US);
+        $finish;
+      end
+    end
   end
 
 endmodule
