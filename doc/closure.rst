@@ -51,7 +51,7 @@ Clock tree
 #. The ten SRAM clock pins are taken off the clock net. Left on it, they would form a tree of their own, balanced apart from the registers.
 #. ``clock_tree_synthesis`` builds the register trees: leaves of up to 40 registers within 50 um on ``BUFx16f_ASAP7_75t_L``, tree and root buffers ``BUFx12f_ASAP7_75t_L``, the clock gates as sinks of the ungated tree in clusters of up to 8 within 40 um, each gated clock as a tree of its own, no dummy loads and no non-default rule. With the builder's default double spacing on their root nets, the 64 gated trees of the capture buffer, whose roots lie close together near the south edge, left spacing markers that detailed routing did not clear. The builder estimates its wires with the resistance and capacitance of M5 (19 ohm per um) rather than the platform's clock default (51 ohm per um), because the clock nets are routed on M4 to M7.
 #. A ``BUFx12f_ASAP7_75t_L`` goes in at each clock pin, because the builder leaves the wire from the port to its root buffer on the outside driver (``BUFx2_ASAP7_75t_R``), which cannot carry it. The functional constraints are read again with ``::clock_tree_built`` set, so that the port delays count from the mean arrival at the registers. Every later stage sets the variable before it reads the constraints.
-#. ``clock_balance.tcl`` splits any tree net whose loads see more than 55 ps of slew at SS (its farther half of loads moves to a copy of the driver, which sits among them unless the net above is a clock gate's output or has fewer than four loads and so cannot be split in turn, where it stays beside its twin; a net whose only load is a buffer far from the driver has that buffer moved beside the driver instead, and a clock gate over the aim takes the next drive strength of ``ICGx1`` to ``ICGx5`` in RVT; in rounds until no net is over), moves registers that lie more than 40 um from their leaf buffer to the nearest leaf of the same gate, moves the gates of the four trees of 400 registers or more up their own paths behind a buffer each, and removes delay buffers from the head of each delay chain while the registers behind it stay within 10 ps of the reference. The reference is the mean arrival of the deepest gated tree (the engine clock) with its gate on the root net.
+#. ``clock_balance.tcl`` splits any tree net whose loads see more than 55 ps of slew at SS (the farther half of four loads or more moves to a copy of the driver, which sits among them unless the net above is a clock gate's output or has fewer than four loads, where it stays beside its twin; the farthest of two or three loads moves to a copy halfway to it; a net whose only load is a buffer far from the driver has that buffer moved beside the driver instead, and a clock gate over the aim takes the next drive strength of ``ICGx1`` to ``ICGx5`` in RVT; in rounds until no net is over), moves registers that lie more than 40 um from their leaf buffer to the nearest leaf of the same gate, moves the gates of the four trees of 400 registers or more up their own paths behind a buffer each, and removes delay buffers from the head of each delay chain while the registers behind it stay within 10 ps of the reference. The reference is the mean arrival of the deepest gated tree (the engine clock) with its gate on the root net.
 #. Each SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock pin, fed from the net of the ungated tree that best gives the lead of the next section. The nets tried have a pin within 40 um of the clock pin, or within 20 um of the nearest where none is that close, so that no long wire loads the feed net. The four nets whose estimate comes nearest are connected in turn and timed, and the best is kept. The SRAM feeds load the ungated tree, so the delay chains are trimmed and the slow nets split once more after them.
 #. ``scan_order.tcl`` stitches the chains in the order of the tree, and ``scan_ends.tcl`` moves a chain end that lies more than 15 ps from the mean arrival of the sample-interface registers, as the implementation manual describes.
 
@@ -115,7 +115,7 @@ The routing stage repairs on global-route parasitics. On block-3, extraction of 
 
 
 
-#. Every tree net whose pins read more than 58 ps at SS, 5 ps under the clock-path limit, is mended once: a clock gate takes the next drive strength, a buffer with four loads or more gets a copy that takes its farther half of loads, a buffer with two or three loads a copy that takes the farthest, and a buffer with a single load the next size. On full-5's routed database the next size would have left a net of three loads 100 um wide at 63.2 ps (67.1 ps before), which is why a net of two or three loads is split. A leaf's copy sits among its registers; any other copy sits beside its twin, since on trial 5's routed database a copy among its loads hung a long wire on the net above, which then read 63.5 ps. The tree stage cannot foresee a detour or a leaf that routes worse than its estimate (implementation manual, Clock tree plan). On trial 5's routed database (run record full-5, probe of the hold ECO) the step found 10 nets over the aim (58.5 to 70.0 ps), split five and sized up five drivers, and the finished block then read 58.0 ps at SS at its worst tree pin (53.6 ps at FF) against 70.0 ps before, with a spread of 58.4 ps. A first version that put every copy among its loads left one pin at 63.5 ps.
+#. Every tree net whose pins read more than 58 ps at SS, 5 ps under the clock-path limit, is mended once: a clock gate takes the next drive strength, a buffer with two loads or more gets a copy that takes its far loads by the rule of the tree stage (the farther half of four or more, the farthest of two or three), and a buffer with a single load the next size. On full-5's routed database the next size would have left a net of three loads 100 um wide at 63.2 ps (67.1 ps before), which is why a net of two or three loads is split. A leaf's copy sits among its registers; any other copy sits beside its twin, since on trial 5's routed database a copy among its loads hung a long wire on the net above, which then read 63.5 ps. The tree stage cannot foresee a detour or a leaf that routes worse than its estimate (implementation manual, Clock tree plan). On trial 5's routed database (run record full-5, probe of the hold ECO) the step found 10 nets over the aim (58.5 to 70.0 ps), split five and sized up five drivers, and the finished block then read 58.0 ps at SS at its worst tree pin (53.6 ps at FF) against 70.0 ps before, with a spread of 58.4 ps. A first version that put every copy among its loads left one pin at 63.5 ps.
 #. Every pin over a slew or capacitance limit is repaired as in the earlier stages, with the 15% slew margin (``repair_design``). On full-2's routed database this resized 3 cells and put 13 buffers in 14 nets, and left no pin over a limit; on full-4 it found 13 pins, resized 1 cell and put 15 buffers in 13 nets, and left none over a limit in its own count.
 #. Every setup endpoint below 20 ps at SS gets faster cells of the same footprint on its worst path (``repair_timing -setup -match_cell_footprint`` without buffering, cloning, pin swaps or down-sizing), mostly LVT cells swapped to their SLVT twins. On full-2's routed database this took 45 Vt swaps and one up-size on 7 endpoints, and setup from +12.8 ps to +20.3 ps; on full-4, 47 Vt swaps and 9 up-sizes took it from +12.8 ps to +20.1 ps, and the finished block read +20.0 ps; on full-5, from +6.2 ps after the clock session to +20.0 ps, which sign-off read too. The margin is the +15.6 ps to keep, the 0.3 ps that release 1.0 lost from the routed extraction to sign-off (block-4), and 4 ps for the hold buffers that follow and load some of the same nets.
 #. Every hold endpoint below the 11 ps margin at FF (Repair, above) gets RVT buffers. On block-4 the stage found 480 endpoints below 10 ps and added 477 buffers, and sign-off read +9.1 ps. On full-2, with the new tree, it found 72 and added 70, and the finishing stage read +9.4 ps; on full-4 it added 48, and the finishing stage read +8.9 ps. On full-5, with the 11 ps margin and the clock session before it, it added 125, the repair reached +11.0 ps and the finished block read +10.9 ps in the finishing stage and in sign-off. On release-1.1 it added 99, and the finished block read +11.0 ps in the finishing stage and +9.8 ps in sign-off.

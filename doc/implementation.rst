@@ -322,7 +322,7 @@ The tree is built to that plan in the tree stage:
    * - leaves
      - up to 40 registers within 50 um, on ``BUFx16f_ASAP7_75t_L``
    * - tree and root buffers
-     - ``BUFx12f_ASAP7_75t_L``. A tree net whose loads see more than 55 ps of slew at SS is split, and its farther half of loads moves to a copy of its driver beside them
+     - ``BUFx12f_ASAP7_75t_L``. A tree net whose loads see more than 55 ps of slew at SS is split, and its farther half of loads moves to a copy of its driver beside them (its farthest load, where it has two or three, to a copy halfway to it)
    * - clock gates
      - clustered by 8 within 40 um on the gate tree
    * - dummy loads

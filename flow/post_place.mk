@@ -23,7 +23,7 @@ finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/grado_dpd.lef
 
-$(BUILD)/4_cts.hash: $(BUILD)/3_3_place.hash flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_order.tcl flow/scripts/scan_ends.tcl flow/scripts/clock_report.tcl $(post_scripts) FORCE
+$(BUILD)/4_cts.hash: $(BUILD)/3_3_place.hash flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_split.tcl flow/scripts/scan_order.tcl flow/scripts/scan_ends.tcl flow/scripts/clock_report.tcl $(post_scripts) FORCE
 	$(stamp)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash $(BUILD)/3_3_place.odb
@@ -44,7 +44,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.hash $(BUILD)/5_1_grt.odb
 	$(call stage,detail_route)
 
 # hold on extracted parasitics, in four sessions (see the script)
-$(BUILD)/5_3_hold.hash: $(BUILD)/5_2_route.hash flow/scripts/hold_eco.tcl $(post_scripts) FORCE
+$(BUILD)/5_3_hold.hash: $(BUILD)/5_2_route.hash flow/scripts/hold_eco.tcl flow/scripts/clock_split.tcl $(post_scripts) FORCE
 	$(stamp)
 
 $(BUILD)/5_3_hold.odb: $(BUILD)/5_3_hold.hash $(BUILD)/5_2_route.odb

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_split.tcl]
+
 set balance_tolerance 10.0
 set gate_move_sinks 400
 set outlier_distance 40.0
@@ -71,8 +73,8 @@ proc feed_buffer {name source pin} {
   return $buffer
 }
 
-# a tree net whose loads see more slew at SS than the tree is built to is split: the farther half of its
-# loads moves to a copy of its driver. A stronger driver alone would slow the net above it. A net with a single
+# a tree net whose loads see more slew at SS than the tree is built to is split: some of its loads move to a
+# copy of its driver (clock_split.tcl). A stronger driver alone would slow the net above it. A net with a single
 # buffer as its load, such as that of a clock gate to the root of its tree, has that buffer moved beside its
 # driver instead, so that the long wire hangs on the buffer, and a clock gate takes a stronger size. The aim is
 # 8 ps under the clock-path limit (implementation manual, Clock tree plan), and the rounds go on until no net is
@@ -146,26 +148,13 @@ proc split_slow_nets {} {
           continue
         }
       }
-      if {$out ne "Y" || [llength $loads] < 4} {
+      if {$out ne "Y" || [llength $loads] < 2} {
         puts "tree net [$output getName] of [$inst getName]: [format %.1f $worst] ps at SS, not split"
         incr left
         continue
       }
-      set xs {}
-      set ys {}
-      foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
       lassign [$inst getLocation] driver_x driver_y
-      set driver_position [expr {$axis ? $driver_y : $driver_x}]
-      set order {}
-      foreach iterm $loads {
-        lappend order [list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $driver_position)}]]
-      }
-      set far [lrange [lsort -real -index 1 $order] [expr {[llength $order] / 2}] end]
+      set far [far_loads $inst $loads]
       set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split]
       set net [odb::dbNet_create $block clknet_split_$split]
       $net setSigType CLOCK
@@ -173,29 +162,32 @@ proc split_slow_nets {} {
       [$copy findITerm Y] connect $net
       set sum_x 0
       set sum_y 0
-      foreach entry $far {
-        set iterm [lindex $entry 0]
+      foreach iterm $far {
         $iterm disconnect
         $iterm connect $net
         lassign [[$iterm getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
       }
-      # the copy sits among its loads, unless the net above cannot be split in turn (a clock gate's output, or
-      # a net of fewer than four loads), where a long wire to the copy would stay: there it stays beside its twin.
+      # a copy that takes the farthest of two or three loads sits halfway to it, so that the long wire is cut in
+      # two. Any other copy sits among its loads, unless the net above is a clock gate's output or a net of fewer
+      # than four loads, where a long wire to the copy would stay: there it stays beside its twin.
       # Once the branches are balanced (split_beside), the copy of a net between buffers stays beside its twin
       # too, since a copy among its loads lengthens the path to them: after the sram feeds of full-5, two such
       # copies on the root's nets delayed the u_regressor branch by about 20 ps.
       set parent [[$inst findITerm A] getNet]
       set parent_driver [$parent getFirstOutput]
       set leaf 0
-      foreach entry $far {
-        set master [[[lindex $entry 0] getInst] getMaster]
+      foreach iterm $far {
+        set master [[$iterm getInst] getMaster]
         if {[$master isSequential] && ![string match ICG* [$master getName]]} {
           set leaf 1
         }
       }
-      if {($::split_beside && !$leaf) || ($parent_driver ne "NULL" && ([string match ICG* [[[$parent_driver getInst] getMaster] getName]] ||
+      if {[llength $loads] < 4} {
+        lassign [[[lindex $far 0] getInst] getLocation] x y
+        $copy setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+      } elseif {($::split_beside && !$leaf) || ($parent_driver ne "NULL" && ([string match ICG* [[[$parent_driver getInst] getMaster] getName]] ||
           [llength [clock_loads $parent]] < 4))} {
         $copy setLocation $driver_x $driver_y
       } else {

@@ -53,10 +53,9 @@ puts "pins over a slew or capacitance limit: [electrical]"
 
 # clock: the tree stage splits tree nets on estimated wires (clock_balance.tcl); on the extracted wires a tree
 # net whose pins see more than the aim at SS is mended here once. A clock gate takes the next drive strength, a
-# buffer with four loads or more gets a copy that takes its farther half of loads, one with two or three loads a
-# copy that takes the farthest, and one with a single load the next size. On full-5's routed database the next
-# size left a three-load net 100 um wide at 63.2 ps (67.1 ps before). The aim is 5 ps under the clock-path limit,
-# for the new wires.
+# buffer with two loads or more gets a copy that takes its far loads by the tree stage's rule (clock_split.tcl),
+# and one with a single load the next size. The aim is 5 ps under the clock-path limit, for the new wires.
+source [file join [file dirname [info script]] clock_split.tcl]
 set clock_eco_aim 58.0
 set clock_eco_nets {}
 set clock_eco_cells 0
@@ -126,31 +125,7 @@ if {$step eq "clock"} {
       }
     }
     if {$out eq "Y" && [llength $loads] >= 2} {
-      if {[llength $loads] >= 4} {
-        set xs {}
-        set ys {}
-        foreach iterm $loads {
-          lassign [[$iterm getInst] getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set driver_position [lindex [$inst getLocation] $axis]
-        set order {}
-        foreach iterm $loads {
-          lappend order [list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $driver_position)}]]
-        }
-        set far [lrange [lsort -real -index 1 $order] [expr {[llength $order] / 2}] end]
-      } else {
-        # two or three loads: the copy takes the farthest alone, so that its long wire leaves the others' net
-        lassign [$inst getLocation] driver_x driver_y
-        set order {}
-        foreach iterm $loads {
-          lassign [[$iterm getInst] getLocation] x y
-          lappend order [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-        }
-        set far [lrange [lsort -integer -index 1 $order] end end]
-      }
+      set far [far_loads $inst $loads]
       set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_$clock_eco_cells]
       set net [odb::dbNet_create $block clknet_eco_$clock_eco_cells]
       $net setSigType CLOCK
@@ -158,8 +133,7 @@ if {$step eq "clock"} {
       [$copy findITerm Y] connect $net
       set sum_x 0
       set sum_y 0
-      foreach entry $far {
-        set iterm [lindex $entry 0]
+      foreach iterm $far {
         $iterm disconnect
         $iterm connect $net
         lassign [[$iterm getInst] getLocation] x y
@@ -169,8 +143,8 @@ if {$step eq "clock"} {
       # a leaf's copy sits among its registers. Any other copy sits beside its twin: placed among its loads, it
       # hung a long wire on the net above, which trial 5's routed database then read at 63.5 ps
       set leaf 1
-      foreach entry $far {
-        set master [[[lindex $entry 0] getInst] getMaster]
+      foreach iterm $far {
+        set master [[$iterm getInst] getMaster]
         if {(![$master isSequential] && ![$master isBlock]) || [string match ICG* [$master getName]]} {
           set leaf 0
         }
