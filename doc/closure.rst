@@ -120,7 +120,7 @@ The routing stage repairs on global-route parasitics. On block-3, extraction of 
 #. Every setup endpoint below 20 ps at SS gets faster cells of the same footprint on its worst path (``repair_timing -setup -match_cell_footprint`` without buffering, cloning, pin swaps or down-sizing), mostly LVT cells swapped to their SLVT twins. On full-2's routed database this took 45 Vt swaps and one up-size on 7 endpoints, and setup from +12.8 ps to +20.3 ps; on full-4, 47 Vt swaps and 9 up-sizes took it from +12.8 ps to +20.1 ps, and the finished block read +20.0 ps; on full-5, from +6.2 ps after the clock session to +20.0 ps, which sign-off read too. The margin is the +15.6 ps to keep, the 0.3 ps that release 1.0 lost from the routed extraction to sign-off (block-4), and 4 ps for the hold buffers that follow and load some of the same nets.
 #. Every hold endpoint below the 11 ps margin at FF (Repair, above) gets RVT buffers. On block-4 the stage found 480 endpoints below 10 ps and added 477 buffers, and sign-off read +9.1 ps. On full-2, with the new tree, it found 72 and added 70, and the finishing stage read +9.4 ps; on full-4 it added 48, and the finishing stage read +8.9 ps. On full-5, with the 11 ps margin and the clock session before it, it added 125, the repair reached +11.0 ps and the finished block read +10.9 ps in the finishing stage and in sign-off. On release-1.1 it added 99, and the finished block read +11.0 ps in the finishing stage and +9.8 ps in sign-off.
 
-Setup may not fall below zero after the hold repair, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. The stage stops on any router or antenna violation. In the clock session, the net that a split copy took loads from loses its wires too. If the router stops at a pin without an access point (DRT-1231) on a net that the session did not touch, as full-6's clock session did at the scan enable pin of a register beside a resized clock gate, that pin's net loses its wires and the router runs again, up to three times. On full-6 the second run routed the whole block again (7,871 markers after its first pass, as in a full detailed route) instead of the changed nets alone (run record full-6), and full-7 and release-1.1 did the same at the same pin, which costs about 30 minutes. A clock session with no tree net over its aim writes its database unchanged, and so does a repair session with no pin over a limit and hold at FF and setup at SS at their margins. The repair session's log counts its new instances (``hold buffers added``), because the repair's own count (RSZ-0032) was wrong on block-4; the clock session's copies are counted apart (``tree cells added``).
+Setup may not fall below zero after the hold repair, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. In the repair session each new cell keeps a free site on either side while it is legalized. Without that, 298 hold buffers packed among the registers of ``u_rls.u_coef`` and ``u_regressor`` on full-11 left 86 shorts on M2 beside them, which no router iteration cleared, and a probe that took the wires off the 119 nets that those markers named and routed again ended at the same 86 (run record full-11). The stage stops on any router or antenna violation. In the clock session, the net that a split copy took loads from loses its wires too. If the router stops at a pin without an access point (DRT-1231) on a net that the session did not touch, as full-6's clock session did at the scan enable pin of a register beside a resized clock gate, that pin's net loses its wires and the router runs again, up to three times. On full-6 the second run routed the whole block again (7,871 markers after its first pass, as in a full detailed route) instead of the changed nets alone (run record full-6), and full-7 and release-1.1 did the same at the same pin, which costs about 30 minutes. With the padding, full-11's repair session met no such pin. A clock session with no tree net over its aim writes its database unchanged, and so does a repair session with no pin over a limit and hold at FF and setup at SS at their margins. The repair session's log counts its new instances (``hold buffers added``), because the repair's own count (RSZ-0032) was wrong on block-4; the clock session's copies are counted apart (``tree cells added``).
 
 Finishing
 ---------

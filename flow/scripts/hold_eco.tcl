@@ -204,11 +204,13 @@ if {$step eq "clock"} {
 
 # new and resized cells move in legalization, the others stay where they are
 set changed {}
+set new_cells {}
 set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     lappend changed $inst
+    lappend new_cells $inst
     incr added
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
@@ -217,7 +219,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "[llength $changed] cells added or resized, $added of them added"
+
+# each new buffer of the repair keeps a free site on either side: on full-11, 298 hold buffers packed among the
+# registers of u_rls.u_coef and u_regressor left 86 shorts on m2 beside them that no router iteration cleared
+if {$step eq "repair" && $added > 0} {
+  set padded [get_cells -quiet [lmap inst $new_cells {$inst getName}]]
+  if {[llength $padded] != $added} {
+    error "[llength $padded] of $added new cells found for their padding"
+  }
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
+if {$step eq "repair" && $added > 0} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {
     $inst setPlacementStatus PLACED
