@@ -1,7 +1,7 @@
 Grado-DPD integration notes
 ===========================
 
-``grado_dpd`` is delivered as a hard macro for the transmit chain of the radio-unit SoC, one instance per chain. This note gives what the chip needs to place, connect, time, test and power it. The ports, registers and programming rules are in the interface manual. The figures are those of release 1.1 and come from run release-1.1 (commit d893a89) unless another run is named. Every figure that passes through the SRAM macros rests on their typical-only views and is an estimate.
+``grado_dpd`` is delivered as a hard macro for the transmit chain of the radio-unit SoC, one instance per chain. This note gives what the chip needs to place, connect, time, test and power it. The ports, registers and programming rules are in the interface manual. The figures are those of release 1.1 and come from run release-1.1 (commit d893a89) unless another run is named. The current commit changes the capture unit's marking rule (specification, Capture) and has not been released. Its block, run full-11, has the same outline, pins, macros, grid, modes and constraints, and differs in every placed figure: ``clk`` reads 341.7 ps of mean insertion delay and 51.2 ps of spread at SS, hold +10.9 ps at FF after the leakage-recovery ECO, and the nine chains hold 12,492 flops (lengths 1550, 1549, 1550, 1550, 1550, 1550, 1549, 1553 and 91), four fewer than release 1.1's, with chains 1, 6, 7 and 8 inverted (run record full-11). Every figure that passes through the SRAM macros rests on their typical-only views and is an estimate.
 
 Outline and pins
 ----------------

@@ -222,6 +222,46 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0
      - 0 router markers, 0 deck markers judged
      - 15,413 (60.9%)
+   * - :doc:`full-8`
+     - the capture RTL of issue 21 through the released flow from an empty build folder; the tree stage's clock report stopped the run at 63.3 ps on one tree pin (a two-load net the rounds did not split)
+     - -4.7 (detailed placement)
+     - -11.2
+     -
+     -
+     -
+     - 15,192 (60%)
+   * - :doc:`full-9 <full-8>`
+     - probe of the tree stage on full-8's placement: the farthest of two or three loads to a copy placed by the rule of larger nets; two pins over 63 ps, stopped by the clock report
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`full-10 <full-8>`
+     - probe: the farthest of two or three loads to a copy halfway to it, after the SRAM feeds only; 60.2 ps worst tree slew, spread 58.0 ps; stopped after global routing
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - :doc:`full-11`
+     - the capture RTL of issue 21 with the split rule of commit ea679ed and the hold ECO's padding of commit 70d42b7 (its first repair session, without the padding, stopped at 86 router markers); SIGNOFF PASS for both configurations with ``--record``, spread 51.2 ps and mean 341.7 ps at SS
+     - +19.2 (func); +20.5 after the ECO
+     - 0
+     - +9.9 at FF, 1,179 hold buffers
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 15,516 (60.9%)
+   * - :doc:`full-12 <full-11>`
+     - probe of the hold ECO's repair session on full-11's database: a retry that takes the wires off every net that the leftover markers name; back at 86 markers, stopped by hand
+     -
+     -
+     -
+     -
+     - 86 router markers
+     -
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
