@@ -171,7 +171,8 @@ The figures of the 1.1 targets still hold (hold buffers at most 4,352, at most 8
 Not done or open
 ----------------
 
+- Two calls of ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` were started in clean clones and stopped by hand: one on commit f403389, which would have stopped at the tree stage as full-8 did, and one on commit ea679ed, whose tree stage read the same figures as full-11's (337.6 / 53.1 / 60.2 ps) and which was stopped in the hold ECO once full-11's first repair session had failed.
 - The run is not a release. Its tree stage ran one comment apart from commit ea679ed, and its repair session ran twice (the first attempt with the script of commit ea679ed).
 - Hold buffers rose from 676 to 1,179 (793 in the tree stage, 101 in global routing, 285 in the hold ECO). Where they sit was not counted. The SRAM clock leads fell short of 50 ps on eight SRAMs again.
 - The clock-path slew limit holds with 2.9 ps to spare at SS.
-- DRC: only the windows that the sign-off run draws were checked.
+- DRC: four further draws of the same deck on the handed-over GDS (``signoff run signoff/grado_dpd_vt.toml --only drc --seed N`` for N = 2 to 5) passed with no judged marker (38,975 to 41,210 markers in rules that stock blocks break). ``flow/scripts/drc_windows.py`` counts 176 distinct windows of 276 over the sign-off run's draw and these four. The other 100 were not checked.

@@ -63,7 +63,7 @@ Closed: every check of the sign-off tool, for the closed block and for its ECO, 
 
 Open:
 
-- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. On the layout of release 1.1, eight further draws of the same deck (`--only drc --seed 2` to `9`) found no judged marker and brought the windows checked to about 219 (run record release-1.1). On the current block (full-11) only the sign-off run's 56 windows were checked. The SRAM macros are black boxes in the GDS.
+- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. On the layout of release 1.1, eight further draws of the same deck (`--only drc --seed 2` to `9`) found no judged marker and brought the windows checked to about 219 (run record release-1.1). On the current block, four further draws (seeds 2 to 5) on the handed-over GDS of full-11 found no judged marker, and with the sign-off run's draw about 176 windows were checked (run record full-11). The other 100 were not. The SRAM macros are black boxes in the GDS.
 - Every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
 - Hold inside the block is +10.9 ps at FF in the handed-over database of full-11 (+9.9 ps before the leakage-recovery ECO; release 1.1: +10.8 and +9.8 ps). Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.
 - The clock-path slew limit of 63 ps holds with 2.9 ps to spare at SS (full-11; 3.9 ps in release 1.1).
