@@ -58,7 +58,7 @@ Clock tree
 SRAM clock lead
 ---------------
 
-Every SRAM input has 50 ps of hold at every corner in the typical-only view, more than a flop's clock-to-output at FF. A hold check on an SRAM input at FF needs the data to arrive 50 ps after the SRAM's clock edge, plus the 8 ps of hold uncertainty and the 10 ps of repair margin. The shortest launch from a flop beside the SRAM takes about 30 ps of clock-to-output and 5 ps of wire at FF, so with the SRAM clocked with its flops about 50 + 8 + 10 - 35 = 33 ps are missing, which in release 1.0 cost 135 hold buffers on 193 SRAM input pins. The SRAM clock therefore leads the mean arrival of the registers that launch into it by about 30 ps at FF. The tree's delays at SS are 1.6 times those at FF (mean insertion delay 340 against 208 ps on the tree-stage estimate), so the lead is set as 50 ps at SS.
+Every SRAM input has 50 ps of hold at every corner in the typical-only view, more than a flop's clock-to-output at FF. A hold check on an SRAM input at FF needs the data to arrive 50 ps after the SRAM's clock edge, plus the 8 ps of hold uncertainty and the 10 ps of repair margin. The shortest launch from a flop beside the SRAM takes about 30 ps of clock-to-output and 5 ps of wire at FF, so with the SRAM clocked with its flops about 50 + 8 + 10 - 35 = 33 ps are missing, which hold buffers on the SRAM inputs would otherwise have to make up (run record diagnosis-1). The SRAM clock therefore leads the mean arrival of the registers that launch into it by about 30 ps at FF. The tree's delays at SS are 1.6 times those at FF (mean insertion delay 340 against 208 ps on the tree-stage estimate), so the lead is set as 50 ps at SS.
 
 The lead costs setup on the address, write-data and enable paths into the SRAM at SS and gives the same amount to its read path. The tree stage prints the lead that each SRAM reached and the worst slack after the leads. Where the nets near an SRAM cannot give the full lead, or setup cannot give it, the hold repair covers the rest with buffers, and the record of the run counts them.
 
@@ -85,7 +85,7 @@ Timing is repaired in the same session as the tree, and again on the global-rout
 
 The slew margin is there because extraction of the routed block gave up to 7% more slew than the global-route estimate on long nets (run post_trial). Hold buffers are RVT because they sit on paths with slack and should not add leakage. The SRAM inputs need 50 ps of hold at every corner, which the flops that drive them do not give without help.
 
-The hold margin follows from what the closed block must keep and from what the last repair loses before sign-off. Release 1.0 signed off at +9.1 ps of hold at FF, and release 1.1 may not fall below it. The last repair, in the hold ECO below, times the nets of its new buffers on estimated parasitics, and extraction of the finished block then read 0.9 ps less on block-4 (+10.0 ps to +9.1 ps) and 0.6 ps less on full-2 (+10.0 ps to +9.4 ps). The margin is therefore 9.1 + 0.9 = 10 ps, and the earlier repairs use the same value so that the hold ECO has few endpoints left. On full-4 the finishing stage read 1.1 ps less than the repair (+10.0 ps to +8.9 ps), more than the 0.9 ps above, and full-4 has no sign-off reading; sign-off read +10.0 ps where the finishing stage read +9.4 ps on full-2. The hold ECO therefore aims at 9.1 + 1.1 ps, rounded up to 11 ps, and the earlier repairs keep 10 ps. On release-1.1 the finishing stage read +11.0 ps and sign-off +9.8 ps, 1.2 ps less, so the margin held with 0.7 ps to spare. The 8 ps of hold uncertainty in the constraints is separate from it and stays in every check.
+The hold margin is derived from the hold at FF at which release 1.0 was signed off, +9.1 ps (run record release-1), and from what the block loses after the last repair. The hold ECO below times the nets of its new buffers on estimated parasitics, and extraction of the finished block then reads less than the repair reached. On block-4 the loss was 0.9 ps (+10.0 ps to +9.1 ps), so the earlier repairs keep 9.1 + 0.9 = 10 ps, which leaves the hold ECO few endpoints. On full-4 the loss was 1.1 ps (+10.0 ps to +8.9 ps, run record full-4), so the hold ECO aims at 9.1 + 1.1 ps, rounded up to 11 ps. The loss can be larger: on release-1.1 the finishing stage read +11.0 ps and sign-off +9.8 ps, 1.2 ps less (run record release-1.1). The 8 ps of hold uncertainty in the constraints is separate from it and stays in every check.
 
 Routing
 -------
@@ -111,16 +111,14 @@ Detailed routing runs up to 64 iterations. The stage stops, after writing ``5_2_
 Hold ECO
 --------
 
-The routing stage repairs on global-route parasitics. On block-3, extraction of the routed block then left the address pin ``addr_in[5]`` of the snapshot memory 1.9 ps short of hold at FF, on a path that needs the SRAM's 50 ps of hold against a macro clock that arrived about 110 ps after the launching flop's. On full-2 it left setup at SS at +12.8 ps, 2.8 ps under release 1.0's +15.6 ps, and 19 pins over the libraries' 320 ps slew limit at SS on three long nets, where the placement estimate had read 216 ps (design review, finding C7). ``hold_eco.tcl`` therefore works on the extracted wires in four sessions, since a session that extracts drops the router's patches from its database in memory and so writes none: the first extracts the routed block; the second reads that SPEF for both corners, mends the clock tree (step 1 below), routes the mended nets again and writes ``5_3_clock.odb``; the third extracts that; the fourth reads its SPEF and makes the three repairs (steps 2 to 4). On full-5 the clock step first ran in the repair session, where the nets of the two mended tree nets had no parasitics: the ``u_regressor`` branch below them arrived early there, the repair reached +11.0 ps of hold at FF in its own constraints, and the finished block read +1.5 ps in the flow and +6.8 ps in sign-off.
+The routing stage repairs on global-route parasitics. Extraction of the routed block can still show hold misses at FF on SRAM inputs (run record block-3), setup at SS under its margin, and pins over the libraries' 320 ps slew limit at SS on long nets that the placement estimate put well under it (run record full-2, design review, finding C7). ``hold_eco.tcl`` therefore works on the extracted wires in four sessions, because a session that extracts drops the router's patches from its database in memory and so writes none. The first session extracts the routed block. The second reads that SPEF for both corners, mends the clock tree (step 1 below), routes the mended nets again and writes ``5_3_clock.odb``. The third extracts that database, and the fourth reads its SPEF and makes the three repairs (steps 2 to 4). The clock step has a session of its own because the mended tree nets have no parasitics in the session that changes them, and the repairs would then time the branches below them early (run record full-5).
 
+#. Every tree net whose pins read more than 58 ps at SS, 5 ps under the clock-path limit, is mended once: a clock gate takes the next drive strength, a buffer with two loads or more gets a copy that takes its far loads by the rule of the tree stage (the farther half of four or more, the farthest of two or three), and a buffer with a single load the next size. A net of two or three loads is split rather than sized up, because the next size left such a net, 100 um wide, at 63.2 ps (run record full-5). A leaf's copy sits among its registers. Any other copy sits beside its twin, because a copy among its loads hangs a long wire on the net above, which then read 63.5 ps (run record full-5, probe of the hold ECO). The step is needed because the tree stage cannot foresee a detour or a leaf that routes worse than its estimate (implementation manual, Clock tree plan).
+#. Every pin over a slew or capacitance limit is repaired as in the earlier stages, with the 15% slew margin (``repair_design``).
+#. Every setup endpoint below 20 ps at SS gets faster cells of the same footprint on its worst path (``repair_timing -setup -match_cell_footprint`` without buffering, cloning, pin swaps or down-sizing), mostly LVT cells swapped to their SLVT twins. The 20 ps margin is the setup at SS at which release 1.0 was signed off, +15.6 ps (run record release-1), plus the 0.3 ps that the same flow lost from the routed extraction to sign-off (run record block-4) and 4 ps for the hold buffers that follow and load some of the same nets.
+#. Every hold endpoint below the 11 ps margin at FF (Repair, above) gets RVT buffers.
 
-
-#. Every tree net whose pins read more than 58 ps at SS, 5 ps under the clock-path limit, is mended once: a clock gate takes the next drive strength, a buffer with two loads or more gets a copy that takes its far loads by the rule of the tree stage (the farther half of four or more, the farthest of two or three), and a buffer with a single load the next size. On full-5's routed database the next size would have left a net of three loads 100 um wide at 63.2 ps (67.1 ps before), which is why a net of two or three loads is split. A leaf's copy sits among its registers; any other copy sits beside its twin, since on trial 5's routed database a copy among its loads hung a long wire on the net above, which then read 63.5 ps. The tree stage cannot foresee a detour or a leaf that routes worse than its estimate (implementation manual, Clock tree plan). On trial 5's routed database (run record full-5, probe of the hold ECO) the step found 10 nets over the aim (58.5 to 70.0 ps), split five and sized up five drivers, and the finished block then read 58.0 ps at SS at its worst tree pin (53.6 ps at FF) against 70.0 ps before, with a spread of 58.4 ps. A first version that put every copy among its loads left one pin at 63.5 ps.
-#. Every pin over a slew or capacitance limit is repaired as in the earlier stages, with the 15% slew margin (``repair_design``). On full-2's routed database this resized 3 cells and put 13 buffers in 14 nets, and left no pin over a limit; on full-4 it found 13 pins, resized 1 cell and put 15 buffers in 13 nets, and left none over a limit in its own count.
-#. Every setup endpoint below 20 ps at SS gets faster cells of the same footprint on its worst path (``repair_timing -setup -match_cell_footprint`` without buffering, cloning, pin swaps or down-sizing), mostly LVT cells swapped to their SLVT twins. On full-2's routed database this took 45 Vt swaps and one up-size on 7 endpoints, and setup from +12.8 ps to +20.3 ps; on full-4, 47 Vt swaps and 9 up-sizes took it from +12.8 ps to +20.1 ps, and the finished block read +20.0 ps; on full-5, from +6.2 ps after the clock session to +20.0 ps, which sign-off read too. The margin is the +15.6 ps to keep, the 0.3 ps that release 1.0 lost from the routed extraction to sign-off (block-4), and 4 ps for the hold buffers that follow and load some of the same nets.
-#. Every hold endpoint below the 11 ps margin at FF (Repair, above) gets RVT buffers. On block-4 the stage found 480 endpoints below 10 ps and added 477 buffers, and sign-off read +9.1 ps. On full-2, with the new tree, it found 72 and added 70, and the finishing stage read +9.4 ps; on full-4 it added 48, and the finishing stage read +8.9 ps. On full-5, with the 11 ps margin and the clock session before it, it added 125, the repair reached +11.0 ps and the finished block read +10.9 ps in the finishing stage and in sign-off. On release-1.1 it added 99, and the finished block read +11.0 ps in the finishing stage and +9.8 ps in sign-off.
-
-Setup may not fall below zero after the hold repair, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. In the repair session each new cell keeps a free site on either side while it is legalized. Without that, 298 hold buffers packed among the registers of ``u_rls.u_coef`` and ``u_regressor`` on full-11 left 86 shorts on M2 beside them, which no router iteration cleared, and a probe that took the wires off the 119 nets that those markers named and routed again ended at the same 86 (run record full-11). The stage stops on any router or antenna violation. In the clock session, the net that a split copy took loads from loses its wires too. If the router stops at a pin without an access point (DRT-1231) on a net that the session did not touch, as full-6's clock session did at the scan enable pin of a register beside a resized clock gate, that pin's net loses its wires and the router runs again, up to three times. On full-6 the second run routed the whole block again (7,871 markers after its first pass, as in a full detailed route) instead of the changed nets alone (run record full-6), and full-7 and release-1.1 did the same at the same pin, which costs about 30 minutes. With the padding, full-11's repair session met no such pin. A clock session with no tree net over its aim writes its database unchanged, and so does a repair session with no pin over a limit and hold at FF and setup at SS at their margins. The repair session's log counts its new instances (``hold buffers added``), because the repair's own count (RSZ-0032) was wrong on block-4; the clock session's copies are counted apart (``tree cells added``).
+Setup may not fall below zero after the hold repair, or below its start where that is negative, or the stage stops. Only the new and resized cells move in legalization, every net on them loses its wires, and global and detailed routing run incrementally. In the repair session each new cell keeps a free site on either side while it is legalized, because hold buffers packed among the registers of ``u_rls.u_coef`` and ``u_regressor`` left shorts on M2 beside them that no router iteration cleared (run record full-11). The stage stops on any router or antenna violation. In the clock session, the net that a split copy took loads from loses its wires too. If the router stops at a pin without an access point (DRT-1231) on a net that the session did not touch, such as the scan enable pin of a register beside a resized clock gate, that pin's net loses its wires and the router runs again, up to three times. Note that the router can then route the whole block again instead of the changed nets alone, which costs about 30 minutes (run record full-6). A clock session with no tree net over its aim writes its database unchanged, and so does a repair session with no pin over a limit and hold at FF and setup at SS at their margins. The repair session's log counts its new instances (``hold buffers added``), because the repair's own count (RSZ-0032) was wrong on block-4 (run record block-4). The clock session's copies are counted apart (``tree cells added``).
 
 Finishing
 ---------
@@ -215,6 +213,6 @@ Leakage-recovery ECO
 
 Only logic cells whose RVT twin has the same size, pin shapes and routing obstructions are candidates, so no wire changes and the SPEF of the closed block stays valid. Registers, clock-tree cells and every cell on a clock net keep their masters, because the RVT clock pin loads the tree otherwise and would move clock arrivals. A pin that comes newly or further over a slew or capacitance limit also sends its driving swaps back.
 
-An endpoint that starts above its guard (50 ps of setup, 10 ps of hold) may lose slack down to the guard, and one below it may lose no more than 0.1 ps, so neither the worst slack nor the total negative slack can fall. The setup session holds endpoints 1 ps above the setup guard, because the hold session puts some swaps back and an LVT input loads its driver otherwise than an RVT one: on block-1 one endpoint fell from 80.8 ps to 49.7 ps in the fresh check at SS without that headroom. ``vt_timing.tcl`` keeps the guard itself, and any endpoint below its floor, any timed endpoint lost, any pin newly over a limit, or a lower worst or total slack fails the stage. The second ``leakage.tcl`` session fails where the Vt mix misses the specification's targets.
+An endpoint that starts above its guard (50 ps of setup, 10 ps of hold) may lose slack down to the guard, and one below it may lose no more than 0.1 ps, so neither the worst slack nor the total negative slack can fall. The setup session holds endpoints 1 ps above the setup guard, because the hold session puts some swaps back and an LVT input loads its driver otherwise than an RVT one. Without that headroom one endpoint fell from 80.8 ps to 49.7 ps in the fresh check at SS (run record block-1). ``vt_timing.tcl`` keeps the guard itself, and any endpoint below its floor, any timed endpoint lost, any pin newly over a limit, or a lower worst or total slack fails the stage. The second ``leakage.tcl`` session fails where the Vt mix misses the specification's targets.
 
 The leakage of the SRAMs comes from their typical-only view, so every leakage figure that includes them is an estimate. ``signoff/grado_dpd_vt.toml`` judges the ECO database as a configuration of its own, with ``[frozen]`` against the closed block's netlist and wires.

@@ -48,8 +48,8 @@ Synthesis is the stock ORFS Yosys script, with the SystemVerilog read by the sla
 
 Two settings keep the registers of the netlist those of the RTL, so that sign-off's comparison of the final netlist with the RTL (check ``rtl``) can pair them:
 
-- ``-nordff``: Yosys would otherwise merge the registers ahead of four constant tables that it turns into ROMs (the forgetting factor's table and the reciprocal seed's among them) into the ROMs' read ports, and map them as registers behind the tables. On the whole sign-off run of block-1 the comparison then found no partner for those registers, and 1,033 registers in their cone and 66 macro inputs failed.
-- ``flow/scripts/synth_keep.tcl``, sourced as ``SYNTH_CANONICALIZE_TCL`` on the elaborated design, marks 21 registers ``keep`` (38 flip-flop cells of the elaborated design, one for each array element), so that synthesis neither merges them into registers that take the same next state nor drops their constant bits. In the regressor multiplier, for example, the odd bits of two operand registers equal the sign bits of the Booth digits registered beside them. With ``-nordff`` alone the comparison on the placed database of block-2 still failed 507 registers, all in the cones of these arrays, and with the hook it passed on a trial floorplan (run block-3). The hook stops synthesis if a name matches no flip-flop. In that trial it added 34 flops and 353 cells to the synthesized netlist.
+- ``-nordff``: Yosys would otherwise merge the registers ahead of four constant tables that it turns into ROMs (the forgetting factor's table and the reciprocal seed's among them) into the ROMs' read ports, and map them as registers behind the tables. The comparison then finds no partner for those registers, and the registers and macro inputs in their cone fail (run record block-2).
+- ``flow/scripts/synth_keep.tcl``, sourced as ``SYNTH_CANONICALIZE_TCL`` on the elaborated design, marks 21 registers ``keep`` (38 flip-flop cells of the elaborated design, one for each array element), so that synthesis neither merges them into registers that take the same next state nor drops their constant bits. In the regressor multiplier, for example, the odd bits of two operand registers equal the sign bits of the Booth digits registered beside them. With ``-nordff`` alone the comparison still fails in the cones of these arrays (run record block-2), and with the hook it passes (run record block-3). The hook stops synthesis if a name matches no flip-flop. On block-3 it added 34 flops and 353 cells to the synthesized netlist.
 
 Constraints
 -----------
@@ -255,7 +255,7 @@ The grid is one mesh from the M1 and M2 rails to M9, whose straps are the block'
      - 10.8
      - block pins
 
-The M5 and M6 pitch is the platform's. The via arrays from M6 to M7 and from M8 to M9 take the cut pitches above, which the kit's notes give because pdngen's default arrays break the V6 spacing rule and the M9 via spacing in the streamed layout. No GDS has been checked against the deck yet. The M7 straps take 10% of the M7 tracks, which the signals share. Static IR drop is analysed only on the routed layout, against the limit of 3% on each rail, so the M7 to M9 pitch may still tighten. After the grid is built the stage connects every supply pin by ``global_connect``, stops if any pin of any instance is on no supply net, and runs ``check_power_grid`` on VDD and VSS.
+The M5 and M6 pitch is the platform's. The via arrays from M6 to M7 and from M8 to M9 take the cut pitches above, which the kit's notes give because pdngen's default arrays break the V6 spacing rule and the M9 via spacing in the streamed layout. The M7 straps take 10% of the M7 tracks, which the signals share. Static IR drop is analysed only on the routed layout, against the limit of 3% on each rail. After the grid is built the stage connects every supply pin by ``global_connect``, stops if any pin of any instance is on no supply net, and runs ``check_power_grid`` on VDD and VSS.
 
 Clock, scan and Vt
 ------------------
@@ -340,11 +340,11 @@ The tree is built to that plan in the tree stage:
 
 The leaves of 40 on a ``BUFx16f`` need one level fewer than the 24 on a ``BUFx12f`` of release 1.0. The builder's dummy loads (391 inverters in release 1.0) only balance capacitance between branches and draw power on every edge. The builder's clusters can take in a few registers 100 um away, whose clock pins then see the worst slew of the tree, which is why far registers move.
 
-The clock-path slew limit for the constraints (``set_max_transition -clock_path``) is 63 ps. It is in ``flow/constraints/common.sdc`` since run full-5, the first whose routed, extracted tree met it: 62.0 ps at SS and 58.4 ps at FF at the worst tree pin of the handed-over database, in both modes, and 50.1 ps of clock-pin slew at TT in sign-off. The specification holds register clock pins to 60 ps at TT, and the slowest of them sit at the far end of a leaf wire, where the slew is set by the wire more than by the buffer. There the slew at SS is only 1.06 times that at TT: on run full-2 the worst register clock pin read 72.9 ps at SS in the flow's clock report and 68.5 ps at TT in sign-off, with 68.8 ps at FF. The limit at SS is therefore 60 ps times 1.06, rounded down. A buffer's own output transition is 1.42 times slower at SS than at TT (``BUFx16f_ASAP7_75t_L``, Liberty of both corners), so the same limit holds a driver-bound pin to about 44 ps at TT. An earlier limit of 85 ps took that ratio of 1.42 for the leaf pins too, and full-2, built to it, had 40 register clock pins over 60 ps at TT (design review, finding C6).
+The clock-path slew limit for the constraints (``set_max_transition -clock_path``) is 63 ps, set in ``flow/constraints/common.sdc``. The specification holds register clock pins to 60 ps at TT, and the slowest of them sit at the far end of a leaf wire, where the slew is set by the wire more than by the buffer. There the slew at SS is only 1.06 times that at TT, as the worst register clock pin of run full-2 showed (72.9 ps at SS in the flow's clock report, 68.5 ps at TT in sign-off). The limit at SS is therefore 60 ps times 1.06, rounded down. A buffer's own output transition is 1.42 times slower at SS than at TT (``BUFx16f_ASAP7_75t_L``, Liberty of both corners), so the same limit holds a driver-bound pin to about 44 ps at TT. The ratio of 1.42 does not apply to the leaf pins, because a tree built to the 85 ps that it gives had 40 register clock pins over 60 ps at TT (run record full-2, design review, finding C6).
 
-Sign-off's electrical check reads the limit in every mode and corner, and ``clock_report.tcl`` measures it at every tree pin of the final layout. The tree is built to 55 ps at SS on estimated parasitics, 8 ps under the limit. A tree net over the aim is split, or, where its only load is a buffer far from its driver, that buffer moves beside the driver, and a clock gate over the aim takes the next drive strength; this repeats until no net is over, and once more after the SRAM feeds. On run full-4, built this way on the platform's wire estimate with the limit in the run's constraints, the tree stage's estimate stayed under 62 ps at every tree pin and under 53 ps at every register clock pin, but the routed, extracted tree read 66.2 ps at SS on the register clock pins of one leaf of 35 registers spanning 59.7 um, which the estimate had put at 47 to 50 ps.
+Sign-off's electrical check reads the limit in every mode and corner, and ``clock_report.tcl`` measures it at every tree pin of the final layout. The tree is built to 55 ps at SS on estimated parasitics, 8 ps under the limit. A tree net over the aim is split, or, where its only load is a buffer far from its driver, that buffer moves beside the driver, and a clock gate over the aim takes the next drive strength; this repeats until no net is over, and once more after the SRAM feeds.
 
-The leaf nets were the cause. The global router keeps the clock layers, M4 to M7, for the nets between buffers only, and routes a leaf net, which reaches register pins, on the signal layers. On full-4's routed database its 268 leaf nets lay on M2 and M3, with about 130 vias each, and read a median of 73 ohm/um in extraction (the SPEF's resistance over the routed length; 80 ohm/um at the ninth decile), against the 32 ohm/um that the platform's estimate gives a signal net. On the four leaves compared, the wire capacitance was within 4% of the estimate and the driver's output slew within 1 ps, so the error lies in the resistance: the far registers of a leaf read up to 23 ps more than the estimate. The nets between buffers read a median of 28 ohm/um, against 19 ohm/um at M5. The split rounds therefore time the leaf nets at 80 ohm/um, the ninth decile, and go back to the platform's values after them. Timed so, the three leaves of full-4 that routed at 59 to 66 ps read 77 to 88 ps and are split, while each of the 259 leaves that read under 55 ps routed at 55.1 ps or less (53.9 ps on trial 5's 257). The nets between buffers keep the M5 estimate: timed at 30 ohm/um as well, the long nets near the root read up to 150 ps, which their routes on M6 and M7 do not reach, and the splits that followed overloaded the root net until the tree stage's report found three pins over 63 ps (run record full-5, first tree stage). What no estimate at the tree stage foresees, such as a detour (a net of trial 5 with a 35 um span routed on 72 um and read 64.6 ps), the hold ECO mends on the extracted wires (closure manual, Hold ECO).
+The split rounds time the leaf nets at 80 ohm/um and go back to the platform's values after them. The global router keeps the clock layers, M4 to M7, for the nets between buffers only, and routes a leaf net, which reaches register pins, on the signal layers (M2 and M3, with about 130 vias each). Extracted, the leaf nets of full-4 read a median of 73 ohm/um (the SPEF's resistance over the routed length) and 80 ohm/um at the ninth decile, against the 32 ohm/um that the platform's estimate gives a signal net. Their capacitance and driver slew matched the estimate, so the error lies in the resistance, and the far registers of a leaf read up to 23 ps more than the estimate. Timed at the ninth decile, the leaves of full-4 that routed at 59 to 66 ps read 77 to 88 ps and are split, while each leaf that reads under 55 ps routed at 55.1 ps or less (run record full-5). The nets between buffers keep the M5 estimate of 19 ohm/um, although they read a median of 28 ohm/um, because timed at 30 ohm/um the long nets near the root read up to 150 ps, which their routes on M6 and M7 do not reach, and the splits that followed overloaded the root net (run record full-5, first tree stage). What no estimate at the tree stage foresees, such as a detour, the hold ECO mends on the extracted wires (closure manual, Hold ECO).
 
 The Vt plan is set in the stage settings from the start:
 
@@ -359,7 +359,7 @@ Every placement stage prints the Vt mix. The leakage-recovery ECO later brings t
 Placement
 ---------
 
-Global placement removes the synthesis buffers and runs timing-driven and routability-driven at a target density of 0.64. At 0.65 the netlist of block-3 was spread badly: the capture unit's flops stood 39 um apart (one standard deviation) in y instead of 9, the placer found 73 long wires, and the worst slack was -1,065 ps after global placement and -478 ps after detailed placement. At 0.64 the same netlist ended global placement at -58 ps and detailed placement at -2.8 ps, against -118 and -107 ps after global placement for the netlists of block-1 and block-2 at 0.65. Global placement gave the same result with 5, 8 and 10 threads. A global placement that ends below -300 ps of worst slack has diverged: the stage then writes ``3_1_global-diverged.odb`` and stops the flow. After stitching, detailed placement buffers the ports, repairs slew, capacitance and fanout, repairs setup on the worst 10% of the failing endpoints, legalizes and runs ``check_placement``.
+Global placement removes the synthesis buffers and runs timing-driven and routability-driven at a target density of 0.64. At 0.65 the netlist of block-3 diverged, with the capture unit's flops spread over 39 um (one standard deviation) in y and a worst slack of -1,065 ps after global placement, against -58 ps at 0.64 (run record block-3). Global placement gave the same result with 5, 8 and 10 threads. A global placement that ends below -300 ps of worst slack has diverged: the stage then writes ``3_1_global-diverged.odb`` and stops the flow. After stitching, detailed placement buffers the ports, repairs slew, capacitance and fanout, repairs setup on the worst 10% of the failing endpoints, legalizes and runs ``check_placement``.
 
 Continuous integration
 ----------------------

@@ -223,7 +223,7 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      - 0 router markers, 0 deck markers judged
      - 15,413 (60.9%)
    * - :doc:`full-8`
-     - the capture RTL of issue 21 through the released flow from an empty build folder; the tree stage's clock report stopped the run at 63.3 ps on one tree pin (a two-load net the rounds did not split)
+     - the capture RTL of commit d67b4d6 through the flow of release 1.1 from an empty build folder; the tree stage's clock report stopped the run at 63.3 ps on one tree pin (a two-load net the rounds did not split)
      - -4.7 (detailed placement)
      - -11.2
      -
@@ -247,7 +247,7 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      -
      -
    * - :doc:`full-11`
-     - the capture RTL of issue 21 with the split rule of commit ea679ed and the hold ECO's padding of commit 70d42b7 (its first repair session, without the padding, stopped at 86 router markers); SIGNOFF PASS for both configurations with ``--record``, spread 51.2 ps and mean 341.7 ps at SS
+     - the capture RTL of commit d67b4d6 with the split rule of commit ea679ed and the hold ECO's padding of commit 70d42b7 (its first repair session, without the padding, stopped at 86 router markers); SIGNOFF PASS for both configurations with ``--record``, spread 51.2 ps and mean 341.7 ps at SS
      - +19.2 (func); +20.5 after the ECO
      - 0
      - +9.9 at FF, 1,179 hold buffers

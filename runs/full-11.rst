@@ -1,5 +1,5 @@
-full-11: the capture RTL of issue 21 closed and signed off, with a new split rule in the tree stage and padding in the hold ECO
-===============================================================================================================================
+full-11: the capture RTL of commit d67b4d6 closed by stages from several calls, with a new split rule in the tree stage and padding in the hold ECO
+===================================================================================================================================================
 
 A clone of main at commit f403389 (the capture RTL of commit d67b4d6, the bench with its ``pairing`` run), with synthesis, floorplan and placement copied from full-8's build folder, so the stages ran from the tree stage on. Its tree stage is that of commit ea679ed (one comment in ``flow/scripts/clock_balance.tcl`` apart), and its hold ECO that of commit 70d42b7, as below. ``make gds views clock-report eco netlist-checks NUM_CORES=7``, then ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record``, which renewed ``runs/signoff.csv``. It is not a release: the stages did not run in one call from an empty build folder.
 
@@ -87,7 +87,7 @@ The handed-over database reads the same. With the limit lowered to 20 ps the rep
 Sign-off
 --------
 
-Both sign-off runs passed. The lock check passed (the clone sat beside the locked limits), and the record check wrote rather than compared.
+Both sign-off runs passed. The lock check passed (the clone sat beside the specification's limits), and the record check wrote rather than compared.
 
 .. code-block:: text
 

@@ -10,7 +10,7 @@ Its tree stage read the figures of full-6 (311.0 / 340.7 / 371.0 ps at SS, a spr
    SIGNOFF PASS grado_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS grado_dpd_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The lock check of ``grado_dpd`` had nothing to compare, because the clone was not beside the locked limits when that run started; they were placed beside it before the run of ``grado_dpd_vt``, whose lock check passed. The record check writes rather than compares under ``--record``. The run renewed ``runs/signoff.csv``:
+The lock check of ``grado_dpd`` had nothing to compare, because the clone was not beside the specification's limits when that run started; they were placed beside it before the run of ``grado_dpd_vt``, whose lock check passed. The record check writes rather than compares under ``--record``. The run renewed ``runs/signoff.csv``:
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-full-8 to full-10: the capture RTL of issue 21 through the released flow, and the tree stage's stop
-===================================================================================================
+full-8 to full-10: the capture RTL of commit d67b4d6 through the flow of release 1.1, and the tree stage's stop
+===============================================================================================================
 
 ``make gds views clock-report eco netlist-checks NUM_CORES=7`` in a clone of main at commit d67b4d6, the released flow of release 1.1 with the capture unit's new marking rule (no 16-edge window, so the four-bit counter and the late term are gone). The machine had been replaced, so every stage ran from an empty build folder.
 

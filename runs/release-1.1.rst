@@ -8,7 +8,7 @@ release-1.1: release 1.1 from a clean checkout
    SIGNOFF PASS grado_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS grado_dpd_vt: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-Both runs applied the release bars (``"release": true`` in each ``report.json``), and the record check passed against ``runs/signoff.csv`` of the commit (run full-5, 18 of 18 figures within their margins). The clone was not placed beside the specification's locked limits, so the lock check had nothing to compare and reads N/A in both runs, where release-1's passed. A second call of the same command on the same commit, in a fresh clone beside the locked limits (``rel11b``) from an empty build folder, took 230.1 minutes with exit status 0, with DRC draws sharing the machine. Its lock check passed in both runs (3 of 3 items and 2 of 2 items), every other check passed, the record check included, and every figure of its ``report.json`` files but the simulation time equals the first call's. Its ``6_final.def`` and ``eco/6_final.def`` are the same as the first call's, line for line.
+Both runs applied the release bars (``"release": true`` in each ``report.json``), and the record check passed against ``runs/signoff.csv`` of the commit (run full-5, 18 of 18 figures within their margins). The clone was not placed beside the specification's limits, so the lock check had nothing to compare and reads N/A in both runs, where release-1's passed. A second call of the same command on the same commit, in a fresh clone beside those limits (``rel11b``) from an empty build folder, took 230.1 minutes with exit status 0, with DRC draws sharing the machine. Its lock check passed in both runs (3 of 3 items and 2 of 2 items), every other check passed, the record check included, and every figure of its ``report.json`` files but the simulation time equals the first call's. Its ``6_final.def`` and ``eco/6_final.def`` are the same as the first call's, line for line.
 
 .. code-block:: text
 

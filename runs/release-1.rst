@@ -8,7 +8,7 @@ release-1: release 1.0 from a clean checkout
    SIGNOFF PASS grado_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS grado_dpd_vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Both runs applied the release bars (``"release": true`` in each ``report.json``). The lock check ran, since the clone had the locked limits beside it, and passed (2 of 2 items), and so did the record check against ``runs/signoff.csv`` (18 of 18 figures within their margins). The new goal ``die_area_um2`` passed at 26,943 um2 against at most 26,950 um2.
+Both runs applied the release bars (``"release": true`` in each ``report.json``). The lock check ran, since the clone had the specification's limits beside it, and passed (2 of 2 items), and so did the record check against ``runs/signoff.csv`` (18 of 18 figures within their margins). The new goal ``die_area_um2`` passed at 26,943 um2 against at most 26,950 um2.
 
 Stages
 ------
