@@ -1,14 +1,14 @@
 Grado-DPD integration notes
 ===========================
 
-``grado_dpd`` is delivered as a hard macro for the transmit chain of the radio-unit SoC, one instance per chain. This note gives what the chip needs to place, connect, time, test and power it. The ports, registers and programming rules are in the interface manual. The figures are those of release 1.1 and come from run release-1.1 (commit d893a89) unless another run is named. The current commit changes the capture unit's marking rule (specification, Capture) and has not been released. Its block, run full-11, has the same outline, pins, macros, grid, modes and constraints, and differs in every placed figure: ``clk`` reads 341.7 ps of mean insertion delay and 51.2 ps of spread at SS, hold +10.9 ps at FF after the leakage-recovery ECO, and the nine chains hold 12,492 flops (lengths 1550, 1549, 1550, 1550, 1550, 1550, 1549, 1553 and 91), four fewer than release 1.1's, with chains 1, 6, 7 and 8 inverted (run record full-11). Every figure that passes through the SRAM macros rests on their typical-only views and is an estimate.
+``grado_dpd`` is delivered as a hard macro for the transmit chain of the radio-unit SoC, one instance per chain. This note gives what the chip needs to place, connect, time, test and power it. The ports, registers and programming rules are in the interface manual. The figures are those of release 1.2 and come from run release-1.2 (commit b58824e) unless another run is named. Every figure that passes through the SRAM macros rests on their typical-only views and is an estimate.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 229.932 x 117.180 um (26,943.4 um2) with its origin at the south-west corner. It was built and signed off in R0, with its rows running west to east. Other orientations were not checked. The outline is fixed in the flow settings, so it does not move with a netlist change. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, each 0.2 um deep into the block, in bit order at a pitch of 0.432 um.
 
-The table below is written by ``flow/scripts/pin_table.py`` from the abstract view of run release-1.1 (``grado_dpd_pins.rst`` among the views). Outline and pins are those of release 1.0. Positions are those of the pin centres along the edge, in um from the origin.
+The table below is written by ``flow/scripts/pin_table.py`` from the abstract view of run release-1.2 (``grado_dpd_pins.rst`` among the views). Outline and pins are the same in every release. Positions are those of the pin centres along the edge, in um from the origin.
 
 Outline 229.932 x 117.180 um, origin at the south-west corner, orientation R0. Signal pins: 0.024 x 0.2, 0.2 x 0.024 um.
 
@@ -180,17 +180,17 @@ The static IR drop inside the block is 2.79% on ``VDD`` (19.5 mV, at a gain tabl
      - closed block
      - after the Vt recovery (handed over)
    * - power on the workload (TT, ``func``, ``clk`` at 941 ps, ``hclk`` at 2.5 ns), estimate
-     - 75.8 mW
-     - 75.0 mW
+     - 75.6 mW
+     - 74.8 mW
    * - of which the clock network
-     - 4.50 mW
-     - 4.50 mW
+     - 4.49 mW
+     - 4.49 mW
    * - of which the SRAM macros, estimate
      - 49.2 mW
      - 49.2 mW
    * - leakage at TT, estimate
-     - 1,392.5 uW
-     - 1,345.4 uW
+     - 1,395.9 uW
+     - 1,348.6 uW
    * - of which the SRAM macros, estimate
      - 1,289.0 uW
      - 1,289.0 uW
@@ -216,31 +216,31 @@ The insertion delay of each tree, from the clock pin to the clock pins of the fl
      - SRAM clock pins
    * - ``clk``
      - SS
-     - 12,405
-     - 307.0 ps
-     - 339.0 ps
-     - 363.0 ps
-     - 252 to 316 ps
+     - 12,401
+     - 314.4 ps
+     - 341.7 ps
+     - 365.6 ps
+     - 271 to 323 ps
    * - ``clk``
      - FF
-     - 12,405
-     - 186.8 ps
-     - 209.5 ps
-     - 234.0 ps
-     - 167 to 200 ps
+     - 12,401
+     - 193.4 ps
+     - 212.2 ps
+     - 232.1 ps
+     - 183 to 202 ps
    * - ``hclk``
      - SS
      - 91
-     - 89.8 ps
+     - 88.1 ps
+     - 90.2 ps
      - 92.4 ps
-     - 95.2 ps
      - none
    * - ``hclk``
      - FF
      - 91
-     - 52.3 ps
-     - 54.6 ps
-     - 57.2 ps
+     - 51.4 ps
+     - 53.2 ps
+     - 55.4 ps
      - none
 
 The Liberty views are timing models written with propagated clocks, zero source latency and no driver on the clock pins. Each clock pin carries the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and every port arc (set-up and hold of an input, clock to output of an output) is measured from the block's clock pin, so it already contains the tree. The chip's timer must not add the insertion delay again. The chip's clock tree should balance the block's clock pin against its other sinks with the ``max_clock_tree_path`` value as the pin's own delay.
@@ -254,22 +254,22 @@ The Liberty views are timing models written with propagated clocks, zero source 
      - max_clock_tree_path, rise and fall
    * - ``clk``
      - ``grado_dpd_ss.lib``
-     - 216.4, 226.6 ps
-     - 330.4, 346.5 ps
+     - 232.8, 244.7 ps
+     - 332.9, 349.0 ps
    * - ``clk``
      - ``grado_dpd_ff.lib``
-     - 145.9, 153.6 ps
-     - 215.8, 227.6 ps
+     - 160.3, 170.5 ps
+     - 214.0, 225.0 ps
    * - ``hclk``
      - ``grado_dpd_ss.lib``
-     - 65.8, 69.0 ps
-     - 75.4, 78.3 ps
+     - 64.0, 67.4 ps
+     - 72.7, 75.8 ps
    * - ``hclk``
      - ``grado_dpd_ff.lib``
-     - 40.8, 41.1 ps
-     - 47.4, 48.4 ps
+     - 39.8, 40.2 ps
+     - 45.7, 46.7 ps
 
-Both trees are built to a clock-path slew limit of 63 ps at SS (``set_max_transition -clock_path 63`` on ``clk`` and ``hclk`` in both modes' constraints among the views). On the handed-over database every tree pin (buffers, clock gates and the register and SRAM clock pins) is within it: the worst reads 59.1 ps at SS and 53.2 ps at FF on ``clk``, and 34.3 ps on ``hclk``. The register clock pins read at most 49.1 ps at TT against the specification's 60 ps.
+Both trees are built to a clock-path slew limit of 63 ps at SS (``set_max_transition -clock_path 63`` on ``clk`` and ``hclk`` in both modes' constraints among the views). On the handed-over database every tree pin (buffers, clock gates and the register and SRAM clock pins) is within it: the worst reads 60.1 ps at SS and 52.4 ps at FF on ``clk``, and 34.3 ps on ``hclk``. The register clock pins read at most 45.9 ps at TT against the specification's 60 ps.
 
 Port timing
 -----------
@@ -298,7 +298,7 @@ The budgets below are those the block was closed against. They count from the me
      - shift clock
      - 40% of the 10 ns period
 
-Hold at FF inside the block is +9.8 ps, and +10.8 ps after the leakage-recovery ECO. Timing the block flat inside a chip can read hold a few ps worse than the block alone, so chip-level hold on paths that end inside the block should be checked flat as well as on the Liberty view.
+Hold at FF inside the block is +9.9 ps, and +10.9 ps after the leakage-recovery ECO. Timing the block flat inside a chip can read hold a few ps worse than the block alone, so chip-level hold on paths that end inside the block should be checked flat as well as on the Liberty view.
 
 Scan
 ----
@@ -322,7 +322,7 @@ The block has nine scan chains of muxed-D flip-flops (SDFH). Every flip-flop of 
      - no
    * - 1
      - ``clk``
-     - 1,551
+     - 1,549
      - ``scan_in[1]``
      - ``scan_out[1]``
      - yes
@@ -334,16 +334,16 @@ The block has nine scan chains of muxed-D flip-flops (SDFH). Every flip-flop of 
      - no
    * - 3
      - ``clk``
-     - 1,549
+     - 1,550
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - yes
+     - no
    * - 4
      - ``clk``
-     - 1,551
+     - 1,550
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - yes
+     - no
    * - 5
      - ``clk``
      - 1,550
@@ -352,7 +352,7 @@ The block has nine scan chains of muxed-D flip-flops (SDFH). Every flip-flop of 
      - no
    * - 6
      - ``clk``
-     - 1,551
+     - 1,549
      - ``scan_in[6]``
      - ``scan_out[6]``
      - yes
@@ -369,7 +369,7 @@ The block has nine scan chains of muxed-D flip-flops (SDFH). Every flip-flop of 
      - ``scan_out[8]``
      - yes
 
-A chain is inverted where an odd number of its links pass through the inverting QN output, so the tester must expect the loaded pattern inverted at ``scan_out`` on chains 1, 3, 4, 6, 7 and 8. The chains are stitched in the order of the clock tree once it is built, so their lengths differ by a few flip-flops from release 1.0's. The lengths and inversions are those that the netlist's shift test found on the closed block's database in run release-1.1. The leakage-recovery ECO changes cell flavours only, so the chains of the handed-over database are the same.
+A chain is inverted where an odd number of its links pass through the inverting QN output, so the tester must expect the loaded pattern inverted at ``scan_out`` on chains 1, 6, 7 and 8. The chains are stitched in the order of the clock tree once it is built, so their lengths differ by a few flip-flops. The lengths and inversions are those that the netlist's shift test found on the closed block's database in run release-1.2. The leakage-recovery ECO changes cell flavours only, so the chains of the handed-over database are the same.
 
 While the chains shift:
 
@@ -413,6 +413,6 @@ The views are written from the database of the leakage-recovery ECO (``eco/6_fin
 Known limitations
 -----------------
 
-- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Eight further draws of the same deck on the same layout found no judged marker and brought the windows checked to about 219 (run record release-1.1). The other 57 were not checked. The SRAM macros are black boxes in the GDS.
+- The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Twelve further draws of the same deck on the same layout found no judged marker and brought the windows checked to 231 (run record release-1.2). The other 45 were not checked. The SRAM macros are black boxes in the GDS.
 - The SRAM macros have a typical timing view only. Every timing figure through them (set-up and hold at SS and FF, the Liberty views, the SRAM clock pins above), the power and the SRAM leakage are estimates. The constraints derate the macros by 10% to cover the missing corners.
-- Hold inside the block is +10.8 ps at FF in the handed-over database (+9.8 ps before the leakage-recovery ECO). Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.
+- Hold inside the block is +10.9 ps at FF in the handed-over database (+9.9 ps before the leakage-recovery ECO). Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.

@@ -262,9 +262,17 @@ Every run is of the full design at SS (0.63 V, 100 C) with the 941 ps compute cl
      -
      - 86 router markers
      -
+   * - :doc:`release-1.2`
+     - release 1.2: ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--release`` at commit b58824e in a clean clone; SIGNOFF PASS of both under the release bars, every database the same as full-11's, spread 51.2 ps and mean 341.7 ps at SS
+     - +19.2 (func); +20.5 after the ECO
+     - 0
+     - +9.9 at FF, 1,179 hold buffers
+     - 0
+     - 0 router markers, 0 deck markers judged
+     - 15,516 (60.9%)
 
 The post_cts and post_grt runs start from a detailed placement of the place-2 flow, whose synthesis predates the last edit of ``rtl/dpd_rls_control.sv``, so their figures belong to that database and not to place-3.
 
-The layout of block-4 after routing, without its fill (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red). The picture made from release-1's final database is the same file. That of release 1.1 is in run record release-1.1.
+The layout of block-4 after routing, without its fill (macros dark, flops in a deeper blue than other cells, M9 supply straps in tan, pins in red). The picture made from release-1's final database is the same file. Those of releases 1.1 and 1.2 are in their run records.
 
 .. image:: block-4.png

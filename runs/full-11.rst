@@ -1,7 +1,7 @@
 full-11: the capture RTL of commit d67b4d6 closed by stages from several calls, with a new split rule in the tree stage and padding in the hold ECO
 ===================================================================================================================================================
 
-A clone of main at commit f403389 (the capture RTL of commit d67b4d6, the bench with its ``pairing`` run), with synthesis, floorplan and placement copied from full-8's build folder, so the stages ran from the tree stage on. Its tree stage is that of commit ea679ed (one comment in ``flow/scripts/clock_balance.tcl`` apart), and its hold ECO that of commit 70d42b7, as below. ``make gds views clock-report eco netlist-checks NUM_CORES=7``, then ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record``, which renewed ``runs/signoff.csv``. It is not a release: the stages did not run in one call from an empty build folder.
+A clone of main at commit f403389 (the capture RTL of commit d67b4d6, the bench with its ``pairing`` run), with synthesis, floorplan and placement copied from full-8's build folder, so the stages ran from the tree stage on. Its tree stage is that of commit ea679ed (one comment in ``flow/scripts/clock_balance.tcl`` apart), and its hold ECO that of commit 70d42b7, as below. ``make gds views clock-report eco netlist-checks NUM_CORES=7``, then ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record``, which renewed ``runs/signoff.csv``. It is not a release: the stages did not run in one call from an empty build folder. Run release-1.2 later built the same databases in one call (run record release-1.2).
 
 Tree stage and routing
 ----------------------
