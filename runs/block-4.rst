@@ -72,7 +72,7 @@ Sign-off
    SIGNOFF PASS grado_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS grado_dpd_vt: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-The lock check was not applicable in the clone, which has no copy of the specification's locked limits beside it. Run from the project's working copy at the same commit, ``signoff run signoff/grado_dpd.toml --only lock`` passed (2 of 2 items).
+The lock check was not applicable in the clone, which has no copy of the specification's limits beside it. Run from the project's working copy at the same commit, ``signoff run signoff/grado_dpd.toml --only lock`` passed (2 of 2 items).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 release-1.1: release 1.1 from a clean checkout
 ==============================================
 
-``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` in a fresh clone of commit d893a89 (``rel11``), with an empty build folder, run once to the end: 199.6 minutes, exit status 0. The RTL is that of release 1.0 (frozen at commit c9cf58d) and the testbench and its cases are the locked ones. The flow differs from release 1.0's in the tree stage (a tree built to the plan of the implementation manual, split to a slew aim on leaf nets timed at their extracted resistance, SRAM clocks led ahead of their launching registers, chains stitched again in tree order), in the clock-path slew limit of 63 ps in the constraints, and in the hold ECO, which mends tree nets over 58 ps on the extracted wires in a session of its own before the repairs. Run full-7 (``NUM_CORES=6``) shared the machine for the whole run.
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` in a fresh clone of commit d893a89 (``rel11``), with an empty build folder, run once to the end: 199.6 minutes, exit status 0. The RTL is that of release 1.0 (frozen at commit c9cf58d) and the testbench and its cases are those of release 1.0. The flow differs from release 1.0's in the tree stage (a tree built to the plan of the implementation manual, split to a slew aim on leaf nets timed at their extracted resistance, SRAM clocks led ahead of their launching registers, chains stitched again in tree order), in the clock-path slew limit of 63 ps in the constraints, and in the hold ECO, which mends tree nets over 58 ps on the extracted wires in a session of its own before the repairs. Run full-7 (``NUM_CORES=6``) shared the machine for the whole run.
 
 .. code-block:: text
 

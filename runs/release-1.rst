@@ -1,7 +1,7 @@
 release-1: release 1.0 from a clean checkout
 ============================================
 
-``make signoff BUILD=build/release NUM_CORES=10 SIGNOFF_ARGS=--release`` in a fresh clone of commit ddf43f8, beside the specification's locked limits, with an empty build folder, run once to the end: 134.6 minutes, exit status 0. Commit ddf43f8 differs from block-5's ea26b27 in the flow by the fixed outline in the settings and the floorplan, the die-area goal of the locked limits, the clock report of the ECO's database and the pin table among the views. Further DRC draws at 4 threads (below) shared the machine for most of the run.
+``make signoff BUILD=build/release NUM_CORES=10 SIGNOFF_ARGS=--release`` in a fresh clone of commit ddf43f8, beside the specification's limits, with an empty build folder, run once to the end: 134.6 minutes, exit status 0. Commit ddf43f8 differs from block-5's ea26b27 in the flow by the fixed outline in the settings and the floorplan, the die-area goal of the specification's limits, the clock report of the ECO's database and the pin table among the views. Further DRC draws at 4 threads (below) shared the machine for most of the run.
 
 .. code-block:: text
 

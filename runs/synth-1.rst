@@ -32,4 +32,4 @@ The first synthesis of the whole RTL, with three memory taps, mapped at SS to LV
 
 The flip-flops by unit were: RLS engine 4,754 (of which the lane 1,796 and the coefficient store 968), capture 2,410 (the 64-entry transmit buffer alone 2,048), forward path 2,188, regressor unit 1,965, table builder 542, control 372, AHB-Lite slave 90 and the reset synchronisers 5.
 
-The cell count is within the locked ceiling of 100,000 and the 1.5-times allowance on files.synth, but the area is 2.3 times the plan's. The floorplan follows the synthesised area, so the core grew to about 229 x 115 um instead of 167 x 84 um, and the macro positions, which the script derives from the core, moved with it. The tap count stays at 3, as ten macros need. Whether the area is acceptable against the die cost across four instances is for the architects to decide.
+The cell count is within the specification's ceiling of 100,000 and the 1.5-times allowance on files.synth, but the area is 2.3 times the plan's. The floorplan follows the synthesised area, so the core grew to about 229 x 115 um instead of 167 x 84 um, and the macro positions, which the script derives from the core, moved with it. The tap count stays at 3, as ten macros need. Whether the area is acceptable against the die cost across four instances is for the architects to decide.
