@@ -121,7 +121,7 @@ Twelve further draws of the sign-off deck on the handed-over GDS (``signoff run 
 Not checked
 -----------
 
-45 of the die's 276 windows of 10 um were not checked by the DRC deck. The SRAM macros are black boxes in the GDS and in LVS. Every figure that passes through them rests on their typical-only views and is an estimate.
+45 of the die's 276 windows of 10 um were not checked by the DRC deck. TT leakage, 1,395.9 uW before the ECO and 1,348.6 uW after it, is 1.4 and 0.1 uW above release 1.0's (1,394.5 and 1,348.5 uW), so the target set for release 1.1, lower than release 1.0, is missed. The cause of the rise was not traced. The SRAM macros are black boxes in the GDS and in LVS. Every figure that passes through them rests on their typical-only views and is an estimate.
 
 Layout
 ------

@@ -27,9 +27,9 @@ Releases 1.0 and 1.1 have a capture fault that release 1.2 mends. In them, where
 | worst clock-tree slew, every tree pin, corner and mode | not limited | 59.1 ps at SS | 60.1 ps at SS | within 63 ps |
 | setup at SS / hold at FF, closed block | +15.6 / +9.1 ps | +20.9 / +9.8 ps | +19.2 / +9.9 ps | not worse than release 1.0 |
 | setup / hold after the leakage-recovery ECO | +17.0 / +9.7 ps | +22.9 / +10.8 ps | +20.5 / +10.9 ps | not worse than the closed block |
-| workload power at TT: clock network, hold buffers, total (estimate) | 5.1, 0.45, 76.6 mW | 4.50, 0.146, 75.77 mW | 4.49, 0.150, 75.55 mW | |
-| the same after the ECO (estimate) | total 75.9 mW | 4.50, 0.146, 75.00 mW | 4.49, 0.150, 74.79 mW | |
-| TT leakage before and after the ECO (estimate) | 1,394.5, 1,348.5 uW | 1,392.5, 1,345.4 uW | 1,395.9, 1,348.6 uW | |
+| workload power at TT: clock network, hold buffers, total (estimate) | 5.1, 0.45, 76.6 mW | 4.50, 0.146, 75.77 mW | 4.49, 0.150, 75.55 mW | each lower than release 1.0 |
+| the same after the ECO (estimate) | total 75.9 mW | 4.50, 0.146, 75.00 mW | 4.49, 0.150, 74.79 mW | each lower than release 1.0 |
+| TT leakage before and after the ECO (estimate) | 1,394.5, 1,348.5 uW | 1,392.5, 1,345.4 uW | 1,395.9, 1,348.6 uW | lower than release 1.0 |
 
 Release 1.2 keeps the outline, pins, macro placement, power grid and modes of release 1.0 and the constraints of release 1.1. Its layout was built from its own RTL, so every placed figure differs from release 1.1's: setup after the ECO reads 2.4 ps less, and the block holds 503 more hold buffers. Run record release-1.2 gives the stages, the clock reports and the power by group.
 
@@ -45,6 +45,7 @@ Open:
 
 - The DRC deck of the sign-off run checked 56 of the die's 276 windows of 10 um, the sample that the sign-off tool draws. Twelve further draws of the same deck on the handed-over GDS of release 1.2 (`--only drc --seed 2` to `13`) found no judged marker and brought the windows checked to 231 (run record release-1.2). The other 45 were not checked. The SRAM macros are black boxes in the GDS.
 - Every figure that passes through the SRAMs rests on their typical-only views and is an estimate.
+- TT leakage misses the target set for release 1.1 (lower than release 1.0). Release 1.2 reads 1,395.9 uW before the leakage-recovery ECO and 1,348.6 uW after it, 1.4 and 0.1 uW above release 1.0's 1,394.5 and 1,348.5 uW (estimates). The SRAMs' 1,289 uW is the same in every release, so the rise is in the logic of the rebuilt layout. Its cause was not traced. Every other target of that column holds.
 - Hold inside the block is +10.9 ps at FF in the handed-over database (+9.9 ps before the leakage-recovery ECO). Chip-level timing of paths that end inside the block may read a few ps less, and must be checked flat.
 - The clock-path slew limit of 63 ps holds with 2.9 ps to spare at SS.
 - The SRAM clock leads at SS after the tree stage are 25 to 38 ps on eight SRAMs and 63 and 72 ps on the snapshot and matrix memories, against about 50 ps planned.
